@@ -1,0 +1,192 @@
+Icterine-SOA design review
+==========================
+
+The plan was reviewed against the requirements alone. Concrete cases were
+worked through it step by step, its budgets were recomputed, and only faults
+that could be shown with a failing case were kept. Each finding below has a
+fix in the specification and a test or run that covers it. The first table
+holds the findings on the original plan, the second those on the plan after
+its fixes.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - no.
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR1
+     - high
+     - The dividers stopped while ``rst_n`` was low, so the clk_half and
+       clk_qtr registers with synchronous reset got no clock edge in reset.
+       ``tready`` and ``tvalid`` stayed high, a bank stayed owned, and at
+       power-up the control outputs stayed unknown.
+     - The dividers restart only on ``div_start`` and keep running through
+       ``rst_n``. All family domains leave reset on one core edge that starts
+       a clk_qtr period.
+     - bench run ``rst_mid`` (``rst_n`` alone in mid-traffic, and an access in
+       the first cycle after it), the four-state simulation
+   * - DR2
+     - high
+     - The block divided clk_core behind its own reset synchroniser, so its
+       clk_half could run 180 degrees from that of its AXI partners. The
+       outputs then had -1.1 ps of slack against the 890 ps budget, and a beat
+       was sent twice whenever ``tready`` fell.
+     - ``div_start`` comes from the chip's clock controller, the pulse that
+       starts the chip's dividers, and reaches all nine dividers with the same
+       latency, now fixed at 4 core cycles (SR2).
+     - all bench runs, whose AXI agents run on a clk_half of the testbench
+       started by ``div_start``, and the port constraints of the AXI
+       interfaces against clk_half
+   * - DR3
+     - high
+     - Two captures of one port in lanes 0 and 1 left interleaved beat by beat
+       under one ``tid``, which AXI4-Stream forbids.
+     - The lane writes its synthesized observation into the reference half of
+       its ``SB`` bank and sends the packet at one beat per clk_half cycle.
+       The arbiter grants whole packets in capture arrival order.
+     - ``backtoback``
+   * - DR4
+     - high
+     - The edge windows read 14 words of the other stream through the address
+       wrap, which biased the gain by about 1 dB at +6 dB and a phase of pi/2.
+       Samples 456 to 511 had no complete windows, and 14 beats were partial.
+     - Window m covers samples 8m - 56 to 8m + 7 of its own stream, with zeros
+       outside. The correlator uses full windows only. A packet holds only
+       completely reconstructed pairs, now reference samples 4 to 451 in 112
+       beats (SR1).
+     - ``accuracy`` with the +6 dB, pi/2 channel and bit-exact packets,
+       ``workload``
+   * - DR5
+     - medium
+     - In hold mode software rewrote a port's 32 register halves over about
+       1,800 core cycles, and a correction load could pick up half-old and
+       half-new entries.
+     - The per-port update bit of the first fix was replaced by the staging
+       buffer and the ``COMMIT`` copy (SR4).
+     - ``hold``
+   * - DR6
+     - high
+     - The subband magnitude falls with delay (0.884 at 4 samples, which made
+       the gain read 1.07 dB low), and the subband at the Nyquist edge gave a
+       delay error of 0.088 samples at 0.5 samples.
+     - Least-squares fit against signed subband frequency, weighted by
+       correlation magnitude. The gain is divided by the subband decorrelation
+       at the fitted delay, taken from a small table derived from the
+       prototype.
+     - ``accuracy`` at delays of -4, -0.5, +0.5 and +4 samples and gains of -6
+       and +6 dB, with the delay and gain error figures
+   * - DR7
+     - medium
+     - The regression engine stayed with a lane through its 72-cycle
+       correction load, 312 cycles per lane. In a burst of eight captures
+       seven lanes waited, and lane 7 took 3,384 cycles.
+     - Each correction goes to ``TBL`` and to the lane in the same clk_qtr
+       cycle, and a held port reads ``TBL`` in place of the rotation. The
+       engine is held for 240 cycles.
+     - ``burst`` with ``lane_capture_cycles``, ``workload``
+   * - DR8
+     - high
+     - The lane's clk_core sinks were planned at 500 ps and its clk_half sinks
+       at 620 ps, 120 ps apart at each crossing inside the lane, over the 80
+       ps and 100 ps limits.
+     - One sink target of 560 ps from the port for all three family clocks at
+       both levels. The lane's clk_half tree is shorter by the divider's
+       delay.
+     - the project's skew script, per lane, per domain and at crossing
+       registers, at both corners. Open until the clock tree run exists.
+   * - DR9
+     - high
+     - The lane's registers and multipliers alone need at least 4,600 um2 of
+       cells, which a 6,000 um2 lane at 62% and a 320 by 380 um die cannot
+       hold.
+     - The lane is planned at 8,000 to 9,000 um2 and the die at about 370 by
+       420 um, both fixed from the cell area of the first synthesis.
+     - the first synthesis's cell area and the floorplan derived from it
+   * - DR10
+     - medium
+     - Each fakeram input needs about 55 ps of hold. With the SRAMs on a clock
+       tree of their own that meant about five buffers an input, some 16,000
+       cells beyond the top's 18,000.
+     - The SRAM clock pins hang on the register tree after clock tree
+       synthesis, up to 40 ps early. Hold buffers are counted apart, and the
+       spine's pin channels are sized to hold them.
+     - the hold buffer count after the top's clock tree and hold repair,
+       recorded with the runs. Open until that run exists.
+   * - DR11
+     - medium
+     - At about 1.5 W/mm2 and with each bump modelled as a single point, the
+       top's drop scaled to 2.3 to 2.8% against its 2.0% share, while the lane
+       used about 0.2% of its 1.0%.
+     - The 3% is shared as 0.5% in the lane and 2.5% at the top. Each bump is
+       given to sign-off as points on the M9 straps under its pad.
+     - sign-off IR at both levels. Open until the IR runs exist.
+
+Findings on the fixed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - no.
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR1
+     - high
+     - The corrections still carried the whole-sample delay. At 4 samples the
+       corrections of neighbouring subbands are 90 degrees apart, and the
+       synthesis interpolates linearly between subband centres, so the aligned
+       observation fell by up to 3 dB midway between centres.
+     - The output stage shifts the observation by the fitted whole-sample
+       delay when it pairs samples, and the corrections carry only the
+       fraction, at most half a sample (0.04 dB midway). A packet holds
+       reference samples 4 to 451 (112 beats at 4 taps).
+     - ``accuracy`` and ``workload`` with bit-exact packets, and the
+       reconstruction figure of the reference model
+   * - SR2
+     - high
+     - The latency from ``div_start`` to the divider restart was not
+       specified. The phase of the block's clk_half against its AXI partners
+       then depended on the implementation, and an odd latency puts it 180
+       degrees off.
+     - The latency is exactly 4 core cycles for all nine dividers, even and a
+       multiple of 4, and the chip restarts its dividers 4k cycles from the
+       sampling edge. ``div_start`` has a minimum and a maximum input delay.
+     - all bench runs, because the testbench clocks its AXI agents from a
+       divider of its own started by ``div_start``, and the input delays of
+       ``div_start`` in the constraints
+   * - SR3
+     - high
+     - After a reset in the middle of a capture the writer counted the rest of
+       the interrupted capture as the start of a new one and framed the
+       following captures wrongly.
+     - The writer starts at word 0 after every ``tlast``. A capture whose
+       ``tlast`` is not on beat 128 is discarded with an error, and beats
+       after beat 128 are dropped up to the next ``tlast``.
+     - ``rst_mid`` and ``malformed``
+   * - SR4
+     - medium
+     - Rewriting a held port's entries during traffic could still mix two sets
+       of corrections, and deferring the port's loads while its update bit was
+       set could keep a lane past 3,400 cycles.
+     - Software writes a staging buffer, and ``COMMIT`` copies it into ``TBL``
+       in 16 consecutive clk_qtr cycles between loads. A load waits for a copy
+       at most 16 clk_qtr cycles (64 core cycles).
+     - ``hold``
+   * - SR5
+     - high
+     - The lane registered ``aln_tready``, so it saw a stall one cycle late.
+       Used as an ordinary ready at one beat per cycle, a stall either lost a
+       beat or sent one twice.
+     - ``aln_tready`` is a permission to send. At most 2 beats follow its
+       fall, and the arbiter accepts all of them into a skid buffer of four
+       beats.
+     - ``backpressure``

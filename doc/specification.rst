@@ -1,0 +1,851 @@
+Icterine-SOA specification
+==========================
+
+Icterine-SOA aligns observation captures of eight power-amplifier chains to
+their reference samples. A capture holds 512 reference and 512 observation
+samples (12-bit I/Q). It arrives on an AXI4-Stream port, is stored in one of
+ten capture banks and is handed to one of eight identical lanes. The lane
+splits both streams into 16 subbands, correlates them per subband and keeps
+the subband samples in a subband bank of its own. A shared regression engine
+turns the correlations into a delay, a gain and 16 complex corrections for the
+capture's port. The lane applies the corrections, rebuilds the observation
+with its synthesis bank and sends the reference samples paired with the
+aligned observation as one packet. Packets leave in the order in which their
+captures arrived.
+
+The block is built in ASAP7 with a 1.125 GHz main clock and is signed off at
+the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). It holds about
+242,000 placed cells and 19 SRAMs. The lane is hardened once and placed eight
+times.
+
+Port widths, packet formats and the register map are given in *Icterine-SOA
+interface*. The integer arithmetic of the datapath is defined by the reference
+model and described in *Icterine-SOA numerics*, which the RTL follows bit for
+bit.
+
+Function
+--------
+
+The lane's analysis bank is a 16-path, twice-oversampled polyphase filter bank
+(decimation by 8) followed by a 16-point FFT. Its prototype has 16 x ``TAPS``
+taps and triangular subband responses. The synthesis bank therefore
+interpolates the gains applied to the subbands linearly between the subband
+centres (An Efficient Frequency Domain Equalization Method for
+Channelizer-Based Software Defined Radios, Section III). The same engine runs
+the synthesis bank with the inverse FFT once the corrections are known.
+
+The correlator sums the product of reference and conjugate observation and the
+reference power per subband, over the windows that lie wholly inside the
+capture. The regression engine takes phase and magnitude of each subband sum
+by CORDIC, fits a line to the unwrapped phases against signed subband
+frequency, weighted by magnitude, and reads the delay from its slope. The gain
+is the summed correlation magnitude over the summed reference power, corrected
+for the decorrelation of the subbands at the fitted delay.
+
+The whole-sample part of the delay (``D_int``, -4 to +4) is not put into the
+corrections. A delay of 4 samples turns the corrections of neighbouring
+subbands, whose centres are 2 x pi / 16 apart, by 90 degrees. Linear
+interpolation between two unit phasors 90 degrees apart falls to 0.707 of
+their magnitude midway, a loss of 3 dB. The output stage therefore applies
+``D_int`` as a shift when it pairs samples, and the corrections carry only the
+remaining fraction of at most half a sample. At half a sample neighbouring
+corrections differ by 11.25 degrees and the midway loss is 0.04 dB.
+
+Packet pair i (0 to ``N_PAIRS`` - 1) holds reference sample n = 4 + i and
+synthesized observation sample n + ``D_int``. The offset of 4 keeps all paired
+observation samples inside the completely reconstructed range for any
+``D_int``.
+
+Parameters
+~~~~~~~~~~
+
+``TAPS`` sets the taps per polyphase path on ``icterine_soa``, ``soa_lane``
+and all modules that depend on it. It is planned at 4 and accepted from 3 to
+6. The figures in this document are for 4 unless a table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - TAPS 3
+     - TAPS 4
+     - TAPS 5
+     - TAPS 6
+   * - window (samples)
+     - 16 x TAPS
+     - 48
+     - 64
+     - 80
+     - 96
+   * - window (bank words)
+     - 4 x TAPS
+     - 12
+     - 16
+     - 20
+     - 24
+   * - first full window ``MFULL``
+     - 2 x TAPS - 1
+     - 5
+     - 7
+     - 9
+     - 11
+   * - complete samples ``N_COMPLETE``
+     - 520 - 16 x TAPS
+     - 472
+     - 456
+     - 440
+     - 424
+   * - packet pairs ``N_PAIRS``
+     - 512 - 16 x TAPS
+     - 464
+     - 448
+     - 432
+     - 416
+   * - packet beats ``N_BEATS``
+     - N_PAIRS / 4
+     - 116
+     - 112
+     - 108
+     - 104
+
+Units
+-----
+
+The top level (``icterine_soa``) contains the units below, the 19 SRAMs and
+the eight lanes ``u_lane0`` to ``u_lane7``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - module
+     - clock
+     - function
+   * - ``soa_clkrst``
+     - clk_core
+     - test clock muxes, the top's divide-by-2 and divide-by-4, distribution
+       of ``div_start`` to all nine dividers, reset synchroniser and the reset
+       register of each domain
+   * - ``soa_cap_writer``
+     - clk_half in, clk_core out
+     - takes one 192-bit beat per clk_half cycle and writes its reference word
+       and its observation word into the capture's bank in two clk_core
+       cycles, checks the framing of each capture
+   * - ``soa_sequencer``
+     - clk_qtr
+     - bank states (free, filling, full, owned), assignment of full banks to
+       free lanes in arrival order, regression order, output order
+   * - ``soa_crossbar``
+     - clk_core
+     - ten 96-bit bank read paths to eight lanes, with the bank address muxes,
+       a register behind each bank and a 10:1 mux and register for each lane
+   * - ``soa_regression``
+     - clk_qtr
+     - CORDIC phase and magnitude, weighted least-squares fit, gain,
+       corrections by CORDIC rotation, ``TBL`` writes, hold mode and the
+       staging copy
+   * - ``soa_out_arbiter``
+     - clk_half
+     - grants one lane for a whole packet in capture arrival order, holds a
+       skid buffer of four beats and adds the port tag
+   * - ``soa_regblock``
+     - pclk
+     - APB slave, registers, request and acknowledge handshake into clk_qtr,
+       staging buffer, interrupt
+   * - ``soa_sram_cb``, ``soa_sram_sb``, ``soa_sram_tbl``
+     -
+     - SRAM wrappers
+   * - ``soa_clock_gate``, ``soa_sync2``, ``soa_clock_mux``
+     -
+     - wrappers of the clock gate, the two-flop synchroniser and the clock mux
+
+The lane (``soa_lane``) contains the units below. The analysis and the
+synthesis do not run at the same time and share the engine's multipliers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - unit
+     - clock
+     - function
+   * - window fetch
+     - clk_core
+     - one crossbar address per cycle. The window of each filter output is
+       fetched again. Window m covers samples 8m - (16 x TAPS - 8) to 8m + 7
+       of its own stream, and words outside the stream's 128 are not fetched
+       but given as zero
+   * - engine (``soa_engine``)
+     - clk_core
+     - polyphase filter and 16-point FFT. Analysis runs four complex by real
+       products per cycle and is bound by the fetch. Synthesis runs eight per
+       cycle with the inverse FFT
+   * - correlator
+     - clk_half
+     - per subband, the sum of reference times conjugate observation and the
+       reference power, over windows ``MFULL`` to 63
+   * - subband port
+     - clk_half
+     - writes and reads the lane's ``SB`` bank at the top
+   * - corrector
+     - clk_half
+     - holds the 16 corrections received for the capture and multiplies the
+       observation subbands before synthesis
+   * - output stage
+     - clk_half
+     - writes the synthesized observation into the reference half of the
+       ``SB`` bank, then sends the packet at one beat per clk_half cycle,
+       rereading the reference samples from the capture bank
+   * - lane divider
+     - clk_core
+     - the lane's clk_half, restarted by the registered ``div_start``
+
+Memories
+--------
+
+Each SRAM sits behind a wrapper of the project, and behavioural models written
+for the project stand in for the macros in simulation. Figures that rest on
+the fakeram views (one typical Liberty, derated by 10%) are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 10 48
+
+   * - name
+     - macro
+     - count
+     - clock
+     - contents
+   * - ``CB0`` to ``CB9`` (``u_cb0`` to ``u_cb9``)
+     - ``fakeram_256x128``
+     - 10
+     - clk_core
+     - one capture. Word w (0 to 127) holds reference samples 4w to 4w + 3 and
+       word 128 + w observation samples 4w to 4w + 3, both in bits 95:0 in the
+       beat's sample format. Bits 127:96 are written as zero and never read.
+   * - ``SB0`` to ``SB7`` (``u_sb0`` to ``u_sb7``)
+     - ``fakeram7_256x256``
+     - 8
+     - clk_half
+     - subband samples of lane i. Eight 32-bit samples ({Q, I}, 16 bits each)
+       to a word. Stream s (0 reference, 1 observation), window m and subband
+       k sit at word 128s + 2m + (k >> 3), bits 32 x (k & 7) + 31 to 32 x (k &
+       7). Once correlation is done, the reference half holds the synthesized
+       observation, sample n in word n >> 3, slot n & 7.
+   * - ``TBL`` (``u_tbl``)
+     - ``fakeram7_128x64``
+     - 1
+     - clk_qtr
+     - 16 corrections for each of the 8 ports, entry 16 x port + subband
+       (format in *Icterine-SOA interface*, section Correction entries)
+
+The macro inside each wrapper is ``u_ram``, which gives macro paths such as
+``u_cb3/u_ram``. Read data is valid on the cycle after the edge that captured
+the address with ``ce`` high and ``we`` low. A write replaces the whole word.
+Read data while ``ce`` is low is not used by any logic.
+
+Ten capture banks let eight lanes each hold a capture while the writer fills a
+ninth and a tenth waits for a lane. Each bank is read by at most one lane at a
+time (the lane it is assigned to), and the writer writes only a bank in state
+filling. A bank has at most one requester at a time.
+
+Clocks
+------
+
+clk_core, clk_half and clk_qtr form one synchronous family. All paths between
+them are timed single-cycle in functional mode at both corners, and no
+multicycle path is planned. One that is added later needs a written reason and
+a proof or testbench assertion. pclk is asynchronous to the family and meets
+it only in the register block's handshake and in two-flop synchronisers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 16 30
+
+   * - clock
+     - source
+     - period
+     - uncertainty setup / hold
+     - domains
+   * - clk_core
+     - port ``clk_core``, north edge
+     - 888.9 ps
+     - 27 / 8 ps
+     - capture banks, crossbar, writer output, lane fetch and engine
+   * - clk_half
+     - divide-by-2 at the top and in each lane
+     - 1,777.8 ps
+     - 53.4 / 8 ps
+     - AXI ports, ``SB`` banks, output arbiter, lane correlator, corrector and
+       output stage
+   * - clk_qtr
+     - divide-by-4 at the top only
+     - 3,555.6 ps
+     - 106.7 / 8 ps
+     - sequencer, regression engine, ``TBL``, family side of the register
+       block
+   * - pclk
+     - port ``pclk``, north edge
+     - 10 ns
+     - 300 / 8 ps
+     - register block
+   * - scan_clk
+     - port ``scan_clk``, north edge
+     - 10 ns
+     - 300 / 8 ps
+     - all registers in shift mode
+
+The constraint files use these clock names. In the lane's constraints the
+lane's divided clock is also ``clk_half``. In the flat timing constraints the
+lane clocks are ``clk_half_lane0`` to ``clk_half_lane7``.
+
+Dividers
+~~~~~~~~
+
+Each of the nine dividers (one at the top, one in each lane) has a 2-bit phase
+counter clocked by clk_core. On the core edge where its restart input is high
+the counter becomes 0, and on the other edges it counts up. The divided clocks
+are register outputs, set on each edge to (next phase bit 0 = 0) for clk_half
+and (next phase bit 1 = 0) for clk_qtr. Both therefore rise on the restart
+edge, clk_half every second core edge after it and clk_qtr every fourth, each
+with a 50% duty cycle. The dividers have no reset and keep running through
+``rst_n``. The synchronous resets of the divided domains thus see clock edges
+while the family is in reset.
+
+Divider start
+~~~~~~~~~~~~~
+
+``div_start`` is a clk_core input from the chip's clock controller. It is the
+pulse with which the chip starts its dividers, and it puts the block's
+clk_half in phase with that of its AXI partners. It is high for exactly one
+clk_core cycle and is issued while ``rst_n`` is low.
+
+The latency from the core edge E that samples the pulse at the port to the
+edge at which each of the nine dividers restarts is exactly 4 core cycles. The
+registers on the way are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - top path
+     - lane path
+   * - E
+     - input register samples ``div_start``
+     - 
+   * - E + 1
+     - ``div_start_dist`` (drives the lane pins)
+     - 
+   * - E + 2
+     - first matching register
+     - lane input register
+   * - E + 3
+     - second matching register
+     - second lane register
+   * - E + 4
+     - top divider restarts
+     - lane divider restarts
+
+The latency is even and a multiple of 4. The chip restarts its dividers on a
+core edge E + 4k for any integer k, and its clk_half and clk_qtr then rise on
+the same core edges as the block's. A chip that restarts its dividers on the
+edge that launches ``div_start`` (E - 1) gets a clk_half 180 degrees from the
+block's and fails the AXI budgets. ``div_start`` is constrained with an input
+delay of 0 (min) and 355.6 ps (max, 40% of the clk_core period) against
+clk_core.
+
+``rst_n`` must stay low until edge E + 4 at least, so that the reset is
+released by a divider in a known phase. A later pulse restarts the dividers
+again and is allowed only while ``rst_n`` is low. After scan shift the phase
+counters hold shifted data, and the chip issues ``div_start`` again before
+functional use.
+
+Resets
+------
+
+``rst_n`` resets the synchronous family (all clk_core, clk_half and clk_qtr
+registers at both levels). It is asserted asynchronously and released through
+the top's synchroniser. The synchronised reset is released only on the core
+edge at which the top's phase counter returns to 0, the start of a clk_qtr
+period. Each domain then has a synchronous reset register of its own, chained
+so that all three top domains leave reset on the same core edge. The lanes get
+a copy of the synchronised reset on their ``rst_n`` pins, released one clk_qtr
+period after the family and therefore also on a clk_qtr edge. Inside the lane
+it is registered on clk_core and distributed so that the lane's clk_core and
+clk_half logic leave reset on the same core edge, one on which the lane's
+clk_half rises.
+
+``presetn`` resets the register block alone. It is asserted asynchronously and
+released on pclk through a synchroniser in the register block.
+
+Only reset synchronisers use asynchronous reset. Other control registers use
+synchronous reset, and datapath registers have no reset at all, because the
+ASAP7 scan flops have no reset pin. Each domain can be reset alone, and no
+port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - state
+     - after ``rst_n`` alone
+     - after ``presetn`` alone
+   * - capture banks, lanes, writer, arbiter
+     - all banks free, all lanes idle, the capture and packet in progress are
+       lost
+     - unchanged, traffic continues
+   * - ``s_axis_cap_tready``, ``m_axis_aln_tvalid``
+     - low during reset
+     - unchanged. ``CTRL.enable`` returns to 0 and ``s_axis_cap_tready`` falls
+       after the capture in progress
+   * - ``HOLD``, ``STATUS``, ``DELAY_p``, ``GAIN_p``
+     - reset to 0
+     - unchanged
+   * - ``CTRL``, ``INT_STATUS``, ``INT_ENABLE``, ``STAGE_IDX``, ``TBL_IDX``,
+       ``TBL_HI``, ``irq``
+     - unchanged
+     - reset to 0
+   * - staging buffer, ``TBL``
+     - unchanged, except a ``TBL`` copy cut by the reset
+     - unchanged
+   * - dividers
+     - keep running
+     - keep running
+
+While the family is in reset, an APB access to a family register or to ``TBL``
+completes at once with ``apb_pslverr`` high, and the pclk registers keep
+working. While ``presetn`` is low the register block ignores ``apb_psel`` and
+holds ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` low. The
+outcome of a reset that arrives in the middle of a transfer is given in
+*Icterine-SOA interface*, section Where requests meet.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - clk_core, the divided clocks and pclk as above
+   * - ``shift``
+     - 1
+     - 1
+     - all clock roots run on scan_clk. The top's clock mux selects scan_clk
+       for the core root, and the half and quarter roots select the core root,
+       which bypasses the dividers. The lane muxes its clk_half root to its
+       ``clk_core`` pin, on which the lane's shift constraints define
+       scan_clk.
+
+SRAM chip enables are forced low whenever ``test_mode`` is high, and shift
+cannot write a bank. Clock gates take their test enable from ``scan_en``.
+``test_mode`` high with ``scan_en`` low is not a mode of this block and is
+neither timed nor verified.
+
+Scan is inserted by the flow. Each lane has 2 chains. The top has 18 chain
+ports, of which bits 2i and 2i + 1 serve the two chains of ``u_lane<i>`` and
+bits 16 and 17 serve the top's registers. In the RTL ``scan_in`` is unused and
+``scan_out`` is driven to 0.
+
+Cycle budget
+------------
+
+A lane must finish a capture, from its assignment to its last packet beat, in
+at most 3,400 core cycles, so that eight lanes align one capture per 425 core
+cycles. The budget at 4 taps is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - core cycles
+   * - assignment to first fetch
+     - 16
+   * - analysis, 128 windows (reference and observation interleaved) x 16
+       words
+     - 2,048
+   * - engine and correlator drain
+     - 40
+   * - regression, from the lane's sums to its 16th correction (60 clk_qtr
+       cycles)
+     - 240
+   * - synthesis, 64 blocks x 8 cycles, into the ``SB`` bank
+     - 512
+   * - packet, 112 beats at one per clk_half cycle
+     - 224
+   * - SRAM and port latency
+     - 20
+   * - total
+     - 3,100
+
+The total leaves 300 cycles (9%) against 3,400. Eight lanes then offer one
+capture per 387.5 cycles against the required 425. The other shared resources
+are faster than the lanes. The writer needs 256 core cycles to fill a bank at
+the full input rate of one beat per clk_half cycle, a packet holds the output
+port for 224 cycles and the regression engine serves a lane for 240 cycles.
+With captures arriving at full rate no lane therefore waits for the engine or
+for the output. A ``COMMIT`` copy into ``TBL`` can delay one correction load
+by at most 16 clk_qtr cycles (64 core cycles), which raises the worst lane to
+3,164 cycles. The limit holds while ``m_axis_aln_tready`` is high, and
+backpressure adds the cycles for which it is low.
+
+The analysis grows as 512 x ``TAPS`` cycles and the synthesis as 128 x
+``TAPS``. At 5 taps the same budget reaches about 3,730 cycles and at 6 about
+4,360. The 3,400-cycle limit and the 425-cycle interval are met only at 3 and
+4 taps.
+
+Floorplan
+---------
+
+The outline is a rectangle. A central spine runs west to east and holds two
+SRAM rows with a logic band between them. Four lanes sit north of the spine
+(``u_lane0`` to ``u_lane3``, west to east, orientation R0) and four south of
+it (``u_lane4`` to ``u_lane7``, west to east, orientation MX). The pin edge of
+each lane faces the spine. The channels between neighbouring lanes hold no
+cells and are at most 10 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - spine row
+     - contents, west to east
+   * - north SRAM row
+     - ``CB0`` (R0), ``SB0`` (MY), ``CB1`` (R0), ``SB1`` (MY), ``CB2`` (R0),
+       ``SB2`` (MY), ``CB3`` (R0), ``SB3`` (MY), ``CB4`` (R0). ``SBi`` lies
+       under lane i.
+   * - logic band
+     - writer and output arbiter at the west end beside the AXI pins, the
+       crossbar's lane muxes under and over their lanes, sequencer, regression
+       engine and register block near the centre
+   * - south SRAM row
+     - ``TBL`` (R180), ``CB5`` (MX), ``SB4`` (R180), ``CB6`` (MX), ``SB5``
+       (R180), ``CB7`` (MX), ``SB6`` (R180), ``CB8`` (MX), ``SB7`` (R180),
+       ``CB9`` (MX). ``SB(i+4)`` lies over lane i + 4.
+
+The SRAM pins are all on one vertical edge of the macro, on M4. Each ``CBi``
+and the ``SB`` to its east form a back-to-back pair whose pin edges face away
+from each other. Each pin channel between two pairs then serves two macros and
+holds their pipeline registers and hold buffers. The south row is the north
+row mirrored about the spine's centre line (MX and R180), which puts the
+read-data pins of all macros at the band's side in both rows. ``TBL`` sits at
+the west end of the south row and shares the first pin channel with ``CB5``.
+Its distance from the regression engine costs no timing at the clk_qtr period
+of 3.56 ns.
+
+The top's pins are on two edges. The 396 AXI pins are on the west edge at the
+spine, on M4 and M6. The 126 clock, reset, start, test and APB pins are on the
+north edge, on M5 and M7, and reach the spine over the north lanes on M6 and
+M7.
+
+Lanes route on M1 to M5. The top routes signals up to M7 and crosses lanes and
+SRAMs on M6 and M7, because the SRAM obstructions reach M4 and the lanes stop
+at M5. M8 and M9 carry only power. SLVT cells are at most 28% of the cells of
+each level.
+
+Power grid and IR drop
+----------------------
+
+The lanes carry M1 and M2 rails and vertical M5 straps, and the M5 straps are
+the lane's supply pins. The top has M1 and M2 rails in the band, M5 straps
+over the SRAM rows that connect the macros' M4 supply pins, M6 and M7 straps
+that join the lanes' M5 straps, and an M8 and M9 mesh over the whole die.
+
+The static IR limit of 3% per rail is shared between the levels because their
+drops add. The lane is given 0.5% and the top 2.5% of the supply, 3.5 mV and
+17.5 mV at the 0.70 V of the typical corner used for power. The top's share is
+the larger because the top carries the current of the whole block from the
+pads to the lane pins, while a lane's drop is only the local one from its M5
+straps through its rails.
+
+Sign-off is given each bump as several points, one on each M9 strap under its
+pad, and not as a single point. A single point crowds a bump's whole current
+into one node of the mesh and overstates the top's drop. For IR the SRAMs are
+taken at 3.0 mW for each 256x256, 2.0 mW for each 256x128 and 0.8 mW for the
+128x64, 44.8 mW in all.
+
+Derivation of sizes and margins
+-------------------------------
+
+The lane's cell area and the die outline below are planning estimates. They
+are replaced by the figures measured in the first synthesis, and the floorplan
+is derived again from them.
+
+Lane area
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item (estimate)
+     - count
+     - um2
+   * - registers with scan, about 0.36 um2 each
+     - 5,900
+     - 2,150
+   * - 16x16 multipliers, about 70 um2 each
+     - 36
+     - 2,520
+   * - FFT adders, accumulators, muxes and control
+     -
+     - 630
+   * - lane cell area
+     -
+     - 5,300
+   * - lane area at 62% utilisation
+     -
+     - 8,550
+
+The utilisation of 62% is a requirement, set by the aligner's share of the die
+cost. The lane width is set to 85 um so that four lanes and three channels
+span the spine. The lane height is then 8,550 / 85 = 101 um, which is 373 rows
+of 0.27 um.
+
+Die
+~~~
+
+The die width is four lanes and three channels, 4 x 85 + 3 x 10 = 370 um. The
+spine holds two SRAM rows of 84 um (the height of both large macros), a logic
+band of 40 um and four gaps of 2 um, 216 um in all. The die height is then 2 x
+101 + 216 = 418 um, and the outline is about 370 by 420 um. The logic band
+holds the top's logic (estimate 18,000 cells, about 3,600 um2), at about 25%
+density. The rest of the band is routing for the crossbar's 960 bank data
+bits, whose long runs use M6 over the SRAM rows.
+
+Each SRAM row must fit in the die width with its pin channels. The north row
+holds 4 x 33.25 + 5 x 16.72 = 216.6 um of macros, which leaves 153 um for five
+pin channels (about 30 um each). The south row also holds ``TBL`` (16.72 um)
+and keeps the same channel positions, with each ``SB`` over its lane.
+
+Pin channels
+~~~~~~~~~~~~
+
+The width of a pin channel is set by the cells that must sit at the SRAM pins.
+A ``CB`` has 106 driven inputs (96 data bits, 8 address bits, ``we`` and
+``ce``) and 96 used outputs, which feed the bank's output register. An ``SB``
+has 266 driven inputs and drives the lane's input registers directly. Each
+fakeram input needs about 55 ps of hold. With the SRAM clock pins up to 40 ps
+early (see Clock insertion and skew) about one hold buffer per input is
+expected, and five per input if that early clock is not achieved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - channel shared by an ``SB`` and a ``CB``
+     - early SRAM clock
+     - five buffers an input
+   * - hold buffers, 0.073 um2 each
+     - 372 (27 um2)
+     - 1,860 (136 um2)
+   * - bank output registers, 0.36 um2 each
+     - 96 (35 um2)
+     - 96 (35 um2)
+   * - cell width at 60% density over 84 um
+     - 1.2 um
+     - 3.4 um
+   * - with 1 um pin access on each side
+     - 3.2 um
+     - 5.4 um
+
+The channels of about 30 um that the lane pitch gives are far wider than
+either figure. Hold repair cannot run out of room at the pins, and the spare
+width takes the crossbar's bank address muxes. The same count over all 19
+macros gives about 3,300 hold buffers with the early clock and about 16,000
+without it. Hold buffers are counted apart from the top's 18,000 cells.
+
+Lane pins
+~~~~~~~~~
+
+A lane has 1,008 signal pins, all on its spine-facing edge. On vertical layers
+with one pin on every second track, the 85 um edge offers about 885 places on
+M5 and 1,180 on M3, of which the pins use about half. The ``sb_*`` pins sit
+over the lane's ``SB`` bank.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All registers of the family, at both levels and in all three clocks, have one
+sink target of 560 ps from the ``clk_core`` port. One target for all three
+clocks keeps the crossings between them free of a planned skew. A tree planned
+apart for each clock would carry the difference of the targets into each
+crossing register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - budget
+     - limit
+     - plan
+   * - clk_core insertion, port to any sink including lane registers
+     - 595 ps
+     - top trunk and H-tree to the lane clock pins 250 ps, lane clk_core tree
+       310 ps, 560 ps in all (35 ps margin)
+   * - divided clock insertion
+     - 714 ps
+     - 250 ps to the lane pin, 60 ps pin to divider, 60 ps divider, 190 ps
+       lane clk_half tree, 560 ps in all (154 ps margin)
+   * - top registers and SRAM clock pins
+     -
+     - registers at 560 ps in all three clocks. SRAM clock pins hang on the
+       register tree after clock tree synthesis and arrive up to 40 ps early
+       (520 to 560 ps), which takes 40 ps off the hold that their inputs need
+   * - skew within a lane's domain
+     - 80 ps
+     - each lane tree within 40 ps of its target
+   * - skew across the hierarchy, including the top's clk_half against each
+       lane's clk_half at crossing registers
+     - 100 ps
+     - lane clock pins matched within 20 ps of each other, plus the 80 ps
+       within the lane
+
+The lane's clk_half tree is shorter than its clk_core tree by the divider's
+delay, which is how both reach 560 ps. The lane closes with a hold margin of 6
+ps so that flat timing across the hierarchy also closes.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each lane input goes straight into a register and each lane output comes
+straight from a register. The lane side of any lane port path is at most 40%
+of the clk_core period (355.6 ps), whatever the port's clock. The top's timing
+view of the lane times the clk_half ports against clk_core, and this budget
+keeps the top's paths closable as well.
+
+The top's port budgets are taken against the block's mean clock arrival, which
+is where the chip's partners are expected to see the same clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - ports
+     - clock
+     - external delay
+     - left inside the block (less uncertainty)
+   * - AXI inputs
+     - clk_half
+     - 800 ps
+     - 924.4 ps
+   * - AXI outputs
+     - clk_half
+     - 890 ps
+     - 834.4 ps
+   * - APB inputs and outputs, ``irq``
+     - pclk
+     - 4.0 ns
+     - 5.7 ns
+   * - ``div_start``
+     - clk_core
+     - 0 to 355.6 ps
+     - 506.3 ps
+   * - lane ports (internal)
+     - any
+     - 60% of clk_core outside the lane
+     - 355.6 ps
+
+The crossbar's read path shows how the clk_core cycle is spent. The lane's
+address register changes at core edge 0, the bank captures the address through
+its address mux at edge 1, the bank output register takes the data at edge 2,
+the lane's 10:1 mux register at edge 3 and the lane's input register at edge
+4. The longest of these is the address path, from any lane to the farthest
+bank (about 470 um), which has 506 ps outside the lane.
+
+Timing corners and derates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow corner is SS with maximum RC and the fast corner FF with minimum RC.
+The typical corner (TT) is used for power and IR. Derates are 5% on cells and
+nets and 10% on the fakeram instances. Placed timing at SS must be within 5%
+of the period before routing starts.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - target
+     - limit
+     - measured by
+   * - interval between aligned packets, sustained run
+     - 425 core cycles
+     - ``FIGURE capture_interval_cycles`` of the bench run ``workload``
+   * - lane cycles from ``seq_start`` to the last beat
+     - 3,400 core cycles
+     - ``FIGURE lane_capture_cycles`` of the runs ``workload`` and ``burst``
+   * - delay error on the reference model's channels
+     - 62.5 thousandths of a sample (1/16)
+     - ``FIGURE delay_error_msamples`` of the run ``accuracy``
+   * - gain error on the reference model's channels
+     - 100 thousandths of a dB
+     - ``FIGURE gain_error_mdb`` of the run ``accuracy``
+   * - clk_core / divided clock insertion
+     - 595 / 714 ps
+     - the project's clock script, both corners
+   * - skew within a lane / across the hierarchy
+     - 80 / 100 ps
+     - the project's clock script, per lane, per domain and at crossing
+       registers, both corners
+   * - static IR drop, lane / top
+     - 0.5% / 2.5%
+     - sign-off at each level
+   * - lane utilisation
+     - 62%
+     - the floorplan check
+   * - channels between lanes
+     - 10 um
+     - the floorplan check
+   * - SLVT share of cells
+     - 28%
+     - a script of the project, each level
+
+The reference model's channels span delays of -4 to +4 samples in steps of
+half a sample, gains of -6 to +6 dB, any carrier phase and an SNR of 40 dB.
+
+The testbench runs are listed below. Each run checks the aligned packets bit
+for bit against the reference model, where it sends captures, and stops with a
+failure on any protocol error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained traffic on all eight ports, the throughput figures and the
+       activity for power
+   * - ``accuracy``
+     - the model's channel set, delay and gain error figures
+   * - ``rst_mid``
+     - ``rst_n`` alone during captures and packets, and a capture and an APB
+       access in the first cycle after the reset ends
+   * - ``preset_mid``
+     - ``presetn`` alone during traffic and APB accesses, and an access in the
+       first cycle after it ends
+   * - ``burst``
+     - eight captures back to back at the full input rate
+   * - ``backpressure``
+     - ``m_axis_aln_tready`` toggled and held low during packets
+   * - ``malformed``
+     - captures with early and late ``tlast``
+   * - ``hold``
+     - a held port with entries written through the staging buffer and
+       ``COMMIT`` during traffic
+   * - ``backtoback``
+     - two captures of one port in flight in two lanes
+   * - ``apb``
+     - all registers, reset values, unlisted addresses, ``TBL`` reads against
+       regression traffic
