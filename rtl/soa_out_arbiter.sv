@@ -1,0 +1,167 @@
+module soa_out_arbiter (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  qtr_edge,
+  input  logic [7:0][2:0]       order_lane,
+  input  logic [7:0][2:0]       order_tid,
+  input  logic [3:0]            order_wr_ptr,
+  input  logic [7:0]            aln_tvalid,
+  input  logic [7:0]            aln_tlast,
+  input  logic [7:0][191:0]     aln_tdata,
+  output logic [7:0]            aln_tready,
+  output logic [191:0]          m_axis_tdata,
+  output logic [2:0]            m_axis_tid,
+  output logic                  m_axis_tlast,
+  output logic                  m_axis_tvalid,
+  input  logic                  m_axis_tready,
+  output logic                  packet_done_pending
+);
+
+  localparam int DEPTH = 4;
+
+  logic [3:0]                    order_rd_ptr;
+  logic [7:0]                    grant;
+  logic [2:0]                    grant_tid;
+  logic                          ready_last;
+  logic [DEPTH-1:0]              skid_valid;
+  logic [DEPTH-1:0][191:0]       skid_data;
+  logic [DEPTH-1:0]              skid_last;
+  logic [DEPTH-1:0][2:0]         skid_tid;
+
+  logic                          push;
+  logic                          pop;
+  logic [191:0]                  in_data;
+  logic                          in_last;
+  logic [2:0]                    count;
+  logic [2:0]                    kept;
+  logic [2:0]                    filled;
+  logic [2:0]                    in_flight;
+  logic                          grant_load;
+  logic                          grant_end;
+  logic [7:0]                    grant_next;
+  logic                          ready_next;
+
+  // granted lane input
+  always_comb begin
+    push    = 1'b0;
+    in_data = '0;
+    in_last = 1'b0;
+    for (int l = 0; l < 8; l++) begin
+      push    = push | (grant[l] & aln_tvalid[l]);
+      in_data = in_data | (aln_tdata[l] & {192{grant[l]}});
+      in_last = in_last | (grant[l] & aln_tlast[l]);
+    end
+  end
+
+  // grant in capture arrival order, held for a whole packet
+  assign grant_load = ~(|grant) & (order_rd_ptr != order_wr_ptr);
+  assign grant_end  = push & in_last;
+
+  always_comb begin
+    grant_next = grant;
+    if (grant_load) begin
+      grant_next = 8'(1) << order_lane[order_rd_ptr[2:0]];
+    end else if (grant_end) begin
+      grant_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_rd_ptr <= 4'd0;
+      grant        <= '0;
+      grant_tid    <= 3'd0;
+    end else begin
+      grant <= grant_next;
+      if (grant_load) begin
+        order_rd_ptr <= order_rd_ptr + 4'd1;
+        grant_tid    <= order_tid[order_rd_ptr[2:0]];
+      end
+    end
+  end
+
+  // skid buffer, head in entry 0
+  assign pop = skid_valid[0] & m_axis_tready;
+
+  always_comb begin
+    count = 3'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      count = count + 3'(skid_valid[i]);
+    end
+  end
+
+  assign kept   = count - 3'(pop);
+  assign filled = kept + 3'(push);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        skid_valid[i] <= (3'(i) < filled);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && kept == 3'(i)) begin
+        skid_data[i] <= in_data;
+        skid_tid[i]  <= grant_tid;
+      end else if (pop && i < DEPTH - 1) begin
+        skid_data[i] <= skid_data[i+1];
+        skid_tid[i]  <= skid_tid[i+1];
+      end
+    end
+  end
+
+  // tlast is reset so that it is never unknown at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_last <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && kept == 3'(i)) begin
+          skid_last[i] <= in_last;
+        end else if (pop && i < DEPTH - 1) begin
+          skid_last[i] <= skid_last[i+1];
+        end
+      end
+    end
+  end
+
+  assign m_axis_tvalid = skid_valid[0];
+  assign m_axis_tdata  = skid_data[0];
+  assign m_axis_tlast  = skid_last[0];
+  assign m_axis_tid    = skid_tid[0];
+
+  // permission to send
+  // a beat can follow aln_tready by two cycles, so the two previous ready
+  // cycles are counted as beats still on their way
+  assign in_flight  = 3'(ready_last) + 3'(|aln_tready);
+  assign ready_next = filled + in_flight < 3'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aln_tready <= '0;
+      ready_last <= 1'b0;
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        aln_tready[l] <= ready_next & grant_next[l];
+      end
+      ready_last <= |aln_tready;
+    end
+  end
+
+  // packet done event for the clk_qtr domain, taken on the clk_qtr edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_done_pending <= 1'b0;
+    end else begin
+      packet_done_pending <= (pop & skid_last[0]) | (packet_done_pending & ~qtr_edge);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !(push && kept == 3'(DEPTH)));
+
+endmodule
