@@ -1,5 +1,5 @@
 module icterine_soa #(
-  parameter int TAPS = 4
+  parameter int TAPS = soa_config_pkg::TAPS
 ) (
   input  logic         clk_core,
   input  logic         pclk,
@@ -31,6 +31,11 @@ module icterine_soa #(
   output logic         apb_pslverr,
   output logic         irq
 );
+
+  // the lanes take TAPS from soa_config_pkg, so the top must not differ
+  if (TAPS != soa_config_pkg::TAPS) begin : g_taps_mismatch
+    $error("icterine_soa TAPS must equal soa_config_pkg::TAPS");
+  end
 
   // clocks and resets
   logic              clk_core_root;
@@ -525,9 +530,7 @@ module icterine_soa #(
     .rdata (lane_sb_rdata[7])
   );
 
-  soa_lane #(
-    .TAPS (TAPS)
-  ) u_lane0 (
+  soa_lane u_lane0 (
     .clk_core       (clk_core_root),
     .rst_n          (lane_rst_n),
     .div_start      (lane_div_start),
@@ -562,9 +565,7 @@ module icterine_soa #(
     .aln_tready     (lane_aln_tready[0])
   );
 
-  soa_lane #(
-    .TAPS (TAPS)
-  ) u_lane1 (
+  soa_lane u_lane1 (
     .clk_core       (clk_core_root),
     .rst_n          (lane_rst_n),
     .div_start      (lane_div_start),
@@ -599,9 +600,7 @@ module icterine_soa #(
     .aln_tready     (lane_aln_tready[1])
   );
 
-  soa_lane #(
-    .TAPS (TAPS)
-  ) u_lane2 (
+  soa_lane u_lane2 (
     .clk_core       (clk_core_root),
     .rst_n          (lane_rst_n),
     .div_start      (lane_div_start),
@@ -636,9 +635,7 @@ module icterine_soa #(
     .aln_tready     (lane_aln_tready[2])
   );
 
-  soa_lane #(
-    .TAPS (TAPS)
-  ) u_lane3 (
+  soa_lane u_lane3 (
     .clk_core       (clk_core_root),
     .rst_n          (lane_rst_n),
     .div_start      (lane_div_start),
@@ -673,9 +670,7 @@ module icterine_soa #(
     .aln_tready     (lane_aln_tready[3])
   );
 
-  soa_lane #(
-    .TAPS (TAPS)
-  ) u_lane4 (
+  soa_lane u_lane4 (
     .clk_core       (clk_core_root),
     .rst_n          (lane_rst_n),
     .div_start      (lane_div_start),
@@ -710,9 +705,7 @@ module icterine_soa #(
     .aln_tready     (lane_aln_tready[4])
   );
 
-  soa_lane #(
-    .TAPS (TAPS)
-  ) u_lane5 (
+  soa_lane u_lane5 (
     .clk_core       (clk_core_root),
     .rst_n          (lane_rst_n),
     .div_start      (lane_div_start),
@@ -747,9 +740,7 @@ module icterine_soa #(
     .aln_tready     (lane_aln_tready[5])
   );
 
-  soa_lane #(
-    .TAPS (TAPS)
-  ) u_lane6 (
+  soa_lane u_lane6 (
     .clk_core       (clk_core_root),
     .rst_n          (lane_rst_n),
     .div_start      (lane_div_start),
@@ -784,9 +775,7 @@ module icterine_soa #(
     .aln_tready     (lane_aln_tready[6])
   );
 
-  soa_lane #(
-    .TAPS (TAPS)
-  ) u_lane7 (
+  soa_lane u_lane7 (
     .clk_core       (clk_core_root),
     .rst_n          (lane_rst_n),
     .div_start      (lane_div_start),

@@ -1,5 +1,5 @@
 module soa_lane #(
-  parameter int TAPS = 4
+  parameter int TAPS = soa_config_pkg::TAPS
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

@@ -1,0 +1,39 @@
+include = "signoff/icterine_soa.limits.toml"
+design = "designs/icterine_soa.json"
+
+[files]
+synth = "build/flow/icterine_soa/synth.v"
+odb = "build/flow/icterine_soa/final.odb"
+gds = "build/flow/icterine_soa/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/icterine_soa.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icterine_soa.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "soa_lane"
+lef = "build/flow/soa_lane/views/soa_lane.lef"
+gds = "build/flow/soa_lane/final.gds"
+lib = { slow = "build/flow/soa_lane/views/soa_lane_slow.lib", fast = "build/flow/soa_lane/views/soa_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"

@@ -1,0 +1,29 @@
+include = "signoff/soa_lane.limits.toml"
+design = "designs/soa_lane.json"
+
+[files]
+synth = "build/flow/soa_lane/synth.v"
+odb = "build/flow/soa_lane/final.odb"
+gds = "build/flow/soa_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/soa_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/soa_lane.shift.sdc"]
+
+# the lane's side of every port path is at most 40% of the clk_core period
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
