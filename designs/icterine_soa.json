@@ -81,7 +81,7 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=accuracy",
@@ -93,7 +93,8 @@
       "+test=hold",
       "+test=backtoback",
       "+test=apb"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/soa_model.py",

@@ -64,7 +64,7 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
@@ -77,7 +77,8 @@
       "+test=hold",
       "+test=backtoback",
       "+test=apb"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/soa_model.py",

@@ -1,0 +1,1197 @@
+`timescale 1ns/1ps
+
+module soa_tb;
+
+  localparam int TAPS = 4;
+  localparam int NCAP = 16;
+  localparam int NBEATS = (512 - 16 * TAPS) / 4;
+  localparam int CAP_BEATS = 128;
+  localparam int HOLD_SLOT = NCAP;
+  localparam int NSLOT = NCAP + 1;
+  localparam string VECTORS = "tests/cases/vectors/";
+
+  localparam real HALF_SKEW = 0.15;
+  localparam real APB_SKEW = 1.0;
+  localparam int APB_TIMEOUT = 200;
+  localparam int WORKLOAD_PERIOD = 400;
+  localparam int DRAIN_TIMEOUT = 40000;
+  localparam int WATCHDOG_US = 40;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_INT_STATUS = 12'h008;
+  localparam logic [11:0] REG_INT_ENABLE = 12'h00C;
+  localparam logic [11:0] REG_HOLD = 12'h010;
+  localparam logic [11:0] REG_STATUS = 12'h014;
+  localparam logic [11:0] REG_STAGE_IDX = 12'h020;
+  localparam logic [11:0] REG_STAGE_LO = 12'h024;
+  localparam logic [11:0] REG_STAGE_HI = 12'h028;
+  localparam logic [11:0] REG_COMMIT = 12'h02C;
+  localparam logic [11:0] REG_TBL_IDX = 12'h030;
+  localparam logic [11:0] REG_TBL_LO = 12'h034;
+  localparam logic [11:0] REG_TBL_HI = 12'h038;
+  localparam logic [11:0] REG_DELAY0 = 12'h040;
+  localparam logic [11:0] REG_GAIN0 = 12'h044;
+  localparam logic [31:0] ID_VALUE = 32'h50A1_0000 | TAPS;
+
+  localparam logic [31:0] INT_PACKET_DONE = 32'h1;
+  localparam logic [31:0] INT_CAP_ERROR = 32'h2;
+  localparam logic [31:0] INT_COMMIT_DONE = 32'h4;
+
+  // dut ports
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic div_start = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+  logic [191:0] s_axis_cap_tdata = '0;
+  logic [2:0] s_axis_cap_tid = '0;
+  logic s_axis_cap_tlast = 1'b0;
+  logic s_axis_cap_tvalid = 1'b0;
+  logic s_axis_cap_tready;
+  logic [191:0] m_axis_aln_tdata;
+  logic [2:0] m_axis_aln_tid;
+  logic m_axis_aln_tlast;
+  logic m_axis_aln_tvalid;
+  logic m_axis_aln_tready = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+
+  icterine_soa dut (.*);
+
+  // vectors
+  logic [191:0] cap_mem [NSLOT * CAP_BEATS];
+  logic [191:0] packet_mem [NSLOT * NBEATS];
+  logic [3:0] tid_mem [NSLOT];
+  logic [31:0] status_mem [NSLOT];
+  logic [31:0] channel_mem [NCAP];
+  logic [31:0] gain_mdb_mem [NCAP];
+  logic [63:0] hold_entries [16];
+  logic [31:0] meta [3];
+
+  string test_name = "workload";
+  real period_ns = 0.8889;
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s", reason);
+    $fatal(1, "%s", reason);
+  endfunction
+
+  task automatic load_vectors();
+    for (int i = 0; i < 3; i++)
+      meta[i] = '1;
+    tid_mem[HOLD_SLOT] = '1;
+    status_mem[HOLD_SLOT] = '1;
+    hold_entries[15] = '1;
+    packet_mem[NSLOT * NBEATS - 1] = '1;
+    cap_mem[NSLOT * CAP_BEATS - 1] = '1;
+    gain_mdb_mem[NCAP - 1] = '1;
+    channel_mem[NCAP - 1] = '1;
+
+    $readmemh({VECTORS, "meta.hex"}, meta);
+    $readmemh({VECTORS, "cap_data.hex"}, cap_mem, 0, NCAP * CAP_BEATS - 1);
+    $readmemh({VECTORS, "hold_cap.hex"}, cap_mem, HOLD_SLOT * CAP_BEATS, NSLOT * CAP_BEATS - 1);
+    $readmemh({VECTORS, "exp_packet.hex"}, packet_mem, 0, NCAP * NBEATS - 1);
+    $readmemh({VECTORS, "exp_hold_packet.hex"}, packet_mem, HOLD_SLOT * NBEATS, NSLOT * NBEATS - 1);
+    $readmemh({VECTORS, "cap_tid.hex"}, tid_mem, 0, NCAP - 1);
+    $readmemh({VECTORS, "hold_tid.hex"}, tid_mem, HOLD_SLOT, HOLD_SLOT);
+    $readmemh({VECTORS, "exp_status.hex"}, status_mem, 0, NCAP - 1);
+    $readmemh({VECTORS, "exp_hold_status.hex"}, status_mem, HOLD_SLOT, HOLD_SLOT);
+    $readmemh({VECTORS, "true_channel.hex"}, channel_mem);
+    $readmemh({VECTORS, "true_gain_mdb.hex"}, gain_mdb_mem);
+    $readmemh({VECTORS, "hold_entries.hex"}, hold_entries);
+
+    // a file that is missing or short leaves the marker in place
+    if (meta[0] != NCAP || meta[1] != TAPS || meta[2] != NBEATS)
+      fail($sformatf("vectors meta.hex gives NCAP %0d TAPS %0d N_BEATS %0d, bench expects %0d %0d %0d",
+                     meta[0], meta[1], meta[2], NCAP, TAPS, NBEATS));
+    if (&tid_mem[HOLD_SLOT] || &status_mem[HOLD_SLOT] || &hold_entries[15] || &packet_mem[NSLOT * NBEATS - 1]
+        || &cap_mem[NSLOT * CAP_BEATS - 1] || &gain_mdb_mem[NCAP - 1] || &channel_mem[NCAP - 1])
+      fail({"vector files missing or short in ", VECTORS});
+  endtask
+
+  // clocks
+  initial begin
+    int high_ps;
+    int low_ps;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+    fork
+      forever begin
+        #(high_ps / 1000.0);
+        clk_core = 1'b1;
+        #(low_ps / 1000.0);
+        clk_core = 1'b0;
+      end
+      begin
+        #3.3;
+        forever begin
+          #5.0;
+          pclk = ~pclk;
+        end
+      end
+    join_none
+  end
+
+  // bench divider, restarted by div_start like the chip's
+  logic [1:0] phase = 2'd0;
+  logic clk_half = 1'b0;
+  longint core_cycle = 0;
+
+  always @(posedge clk_core) begin
+    logic [1:0] next_phase;
+    next_phase = div_start ? 2'd0 : phase + 2'd1;
+    phase <= next_phase;
+    clk_half <= (next_phase[0] == 1'b0);
+    core_cycle <= core_cycle + 1;
+  end
+
+  // half-cycle timing points
+  task automatic half_sample();
+    do
+      @(negedge clk_core);
+    while (clk_half !== 1'b0);
+  endtask
+
+  task automatic half_drive();
+    @(posedge clk_half);
+    #(HALF_SKEW);
+  endtask
+
+  // watchdog
+  task automatic start_watchdog(int microseconds);
+    fork
+      begin
+        #(microseconds * 1000.0);
+        fail($sformatf("watchdog, run %s still going after %0d us", test_name, microseconds));
+      end
+    join_none
+  endtask
+
+  // scoreboard
+  typedef struct {
+    int slot;
+    int tid;
+    longint last_in;
+  } packet_t;
+
+  packet_t expected[$];
+  longint packet_end[$];
+  bit family_reset = 1'b1;
+  int packets_received = 0;
+  int errors_expected = 0;
+  longint max_latency = 0;
+
+  // capture source
+  realtime source_time = -1.0;
+  int source_beat = -1;
+  bit source_fragment = 1'b0;
+  longint beats_accepted = 0;
+
+  task automatic source_scramble();
+    s_axis_cap_tvalid = 1'b0;
+    s_axis_cap_tdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    s_axis_cap_tid = 3'($urandom);
+    s_axis_cap_tlast = 1'($urandom);
+  endtask
+
+  task automatic source_idle(int cycles);
+    source_scramble();
+    repeat (cycles)
+      half_drive();
+    source_time = $realtime;
+  endtask
+
+  task automatic source_wait_until(longint cycle);
+    if ($realtime != source_time)
+      half_drive();
+    source_scramble();
+    while (core_cycle < cycle)
+      half_drive();
+    source_time = $realtime;
+  endtask
+
+  // every source task ends at a clk_half drive point, and a capture that follows at once starts
+  // there without a bubble. Any other start waits for the next drive point, because a beat put
+  // up just before an edge would be taken there and again one cycle later.
+  // A capture is good only with 128 beats and tlast on the last.
+  task automatic send_capture(int slot, int tid, int beats = CAP_BEATS, int last_beat = CAP_BEATS - 1);
+    bit accepted;
+    longint last_in;
+    if ($realtime != source_time)
+      half_drive();
+    source_fragment = 1'b0;
+    for (int beat = 0; beat < beats; beat++) begin
+      s_axis_cap_tdata = cap_mem[slot * CAP_BEATS + beat % CAP_BEATS];
+      s_axis_cap_tid = tid[2:0];
+      s_axis_cap_tlast = (beat == last_beat);
+      s_axis_cap_tvalid = 1'b1;
+      source_beat = beat;
+      do begin
+        half_sample();
+        accepted = s_axis_cap_tready;
+        last_in = core_cycle;
+        half_drive();
+      end while (!accepted);
+      beats_accepted++;
+    end
+    source_beat = -1;
+    source_scramble();
+    source_time = $realtime;
+    if (source_fragment || beats != CAP_BEATS || last_beat != CAP_BEATS - 1)
+      errors_expected++;
+    else
+      expected.push_back('{slot, tid, last_in});
+  endtask
+
+  function automatic int port_of(int slot);
+    return int'(tid_mem[slot][2:0]);
+  endfunction
+
+  // aligned output sink
+  int sink_beat = 0;
+  int sink_ready_percent = 100;
+  bit sink_stall = 1'b0;
+  logic held_valid = 1'b0;
+  logic [191:0] held_data = '0;
+  logic [2:0] held_tid = '0;
+  logic held_last = 1'b0;
+
+  function automatic string sample_mismatch(logic [191:0] got, logic [191:0] want);
+    string stream;
+    for (int s = 0; s < 8; s++)
+      if (got[24 * s +: 24] !== want[24 * s +: 24]) begin
+        stream = s < 4 ? "reference" : "observation";
+        return $sformatf("%s sample %0d (I,Q) got %0d,%0d expected %0d,%0d", stream, s % 4,
+                         $signed(got[24 * s +: 12]), $signed(got[24 * s + 12 +: 12]),
+                         $signed(want[24 * s +: 12]), $signed(want[24 * s + 12 +: 12]));
+      end
+    return "no sample differs";
+  endfunction
+
+  task automatic check_output_stability();
+    if (held_valid && (!m_axis_aln_tvalid || m_axis_aln_tdata !== held_data || m_axis_aln_tid !== held_tid
+                       || m_axis_aln_tlast !== held_last))
+      fail($sformatf("m_axis_aln changed while tvalid was high and tready low (beat %0d of packet %0d)",
+                     sink_beat, packets_received));
+    held_valid = m_axis_aln_tvalid && !m_axis_aln_tready;
+    held_data = m_axis_aln_tdata;
+    held_tid = m_axis_aln_tid;
+    held_last = m_axis_aln_tlast;
+  endtask
+
+  task automatic receive_packet();
+    packet_t entry;
+    sink_beat = 0;
+    forever begin
+      half_drive();
+      m_axis_aln_tready = !sink_stall && ($urandom_range(99) < sink_ready_percent);
+      half_sample();
+
+      if (family_reset) begin
+        held_valid = 1'b0;
+        sink_beat = 0;
+        return;
+      end
+      check_output_stability();
+
+      if (m_axis_aln_tvalid && m_axis_aln_tready) begin
+        if (sink_beat == 0) begin
+          if (expected.size() == 0)
+            fail($sformatf("packet %0d (tid %0d) left with no good capture pending", packets_received,
+                           m_axis_aln_tid));
+          entry = expected.pop_front();
+        end
+        if (m_axis_aln_tid !== entry.tid[2:0])
+          fail($sformatf("packet %0d (capture slot %0d) beat %0d: tid %0d, expected %0d", packets_received,
+                         entry.slot, sink_beat, m_axis_aln_tid, entry.tid));
+        if (m_axis_aln_tdata !== packet_mem[entry.slot * NBEATS + sink_beat])
+          fail($sformatf("packet %0d (capture slot %0d, port %0d) beat %0d: %s", packets_received, entry.slot,
+                         entry.tid, sink_beat,
+                         sample_mismatch(m_axis_aln_tdata, packet_mem[entry.slot * NBEATS + sink_beat])));
+        if (m_axis_aln_tlast !== (sink_beat == NBEATS - 1))
+          fail($sformatf("packet %0d (capture slot %0d) beat %0d: tlast %0b", packets_received, entry.slot,
+                         sink_beat, m_axis_aln_tlast));
+        sink_beat++;
+        if (sink_beat == NBEATS) begin
+          packet_end.push_back(core_cycle);
+          if (core_cycle - entry.last_in > max_latency)
+            max_latency = core_cycle - entry.last_in;
+          packets_received++;
+          sink_beat = 0;
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic start_sink();
+    fork
+      forever
+        receive_packet();
+    join_none
+  endtask
+
+  // apb master
+  bit apb_busy = 1'b0;
+  bit apb_aborted = 1'b0;
+
+  task automatic apb_idle();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 12'($urandom);
+    apb_pwdata = $urandom;
+  endtask
+
+  // with at_once set the caller is at a pclk drive point and the setup phase starts there.
+  // An access that sees presetn low is dropped and flagged in apb_aborted.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, input bit at_once = 1'b0);
+    int cycles = 0;
+    if (apb_busy)
+      fail("two apb accesses at once in the bench");
+    apb_busy = 1'b1;
+    apb_aborted = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    if (!at_once) begin
+      @(posedge pclk);
+      #(APB_SKEW);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : $urandom;
+    @(posedge pclk);
+    #(APB_SKEW);
+    apb_penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (!presetn) begin
+        apb_aborted = 1'b1;
+        break;
+      end
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      cycles++;
+      if (cycles > APB_TIMEOUT)
+        fail($sformatf("apb %s of 0x%03h: no pready after %0d pclk cycles", write ? "write" : "read", address,
+                       APB_TIMEOUT));
+      @(posedge pclk);
+      #(APB_SKEW);
+    end
+    @(posedge pclk);
+    #(APB_SKEW);
+    apb_idle();
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0);
+    logic [31:0] unused;
+    logic error;
+    apb_access(1'b1, address, data, unused, error);
+    if (error !== expect_error)
+      fail($sformatf("apb write of 0x%03h: pslverr %0b, expected %0b", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    logic error;
+    apb_access(1'b0, address, '0, data, error);
+    if (error !== expect_error)
+      fail($sformatf("apb read of 0x%03h: pslverr %0b, expected %0b", address, error, expect_error));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] want, logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("apb read of 0x%03h: 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, want, mask));
+  endtask
+
+  task automatic read_table(int index, output logic [63:0] entry);
+    apb_write(REG_TBL_IDX, index);
+    apb_read(REG_TBL_LO, entry[31:0]);
+    apb_read(REG_TBL_HI, entry[63:32]);
+  endtask
+
+  task automatic write_staging();
+    for (int k = 0; k < 16; k++) begin
+      apb_write(REG_STAGE_IDX, k);
+      apb_write(REG_STAGE_LO, hold_entries[k][31:0]);
+      apb_write(REG_STAGE_HI, hold_entries[k][63:32]);
+    end
+  endtask
+
+  task automatic check_table(int port);
+    logic [63:0] entry;
+    for (int k = 0; k < 16; k++) begin
+      read_table(16 * port + k, entry);
+      if (entry !== hold_entries[k])
+        fail($sformatf("TBL[%0d] reads 0x%016h, written 0x%016h", 16 * port + k, entry, hold_entries[k]));
+    end
+  endtask
+
+  // the first mismatch is kept, so the accuracy run can print its figures before failing
+  string status_mismatch = "";
+
+  task automatic read_status(int slot, output int delay, output int gain);
+    logic [31:0] delay_word;
+    logic [31:0] gain_word;
+    int port = port_of(slot);
+    logic [31:0] want_delay = {{16{status_mem[slot][31]}}, status_mem[slot][31:16]};
+    logic [31:0] want_gain = {16'h0000, status_mem[slot][15:0]};
+    apb_read(REG_DELAY0 + 12'(8 * port), delay_word);
+    apb_read(REG_GAIN0 + 12'(8 * port), gain_word);
+    delay = delay_word;
+    gain = gain_word;
+    if ((delay_word !== want_delay || gain_word !== want_gain) && status_mismatch == "")
+      status_mismatch = $sformatf("DELAY_%0d 0x%08h GAIN_%0d 0x%08h after capture slot %0d, expected 0x%08h 0x%08h",
+                                  port, delay_word, port, gain_word, slot, want_delay, want_gain);
+  endtask
+
+  task automatic check_status(int slot);
+    int delay;
+    int gain;
+    read_status(slot, delay, gain);
+    if (status_mismatch != "")
+      fail(status_mismatch);
+  endtask
+
+  // apb outputs while presetn is low
+  task automatic check_apb_quiet(int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge pclk);
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0 || irq !== 1'b0)
+        fail($sformatf("presetn low: pready %0b pslverr %0b prdata 0x%08h irq %0b, all must be 0", apb_pready,
+                       apb_pslverr, apb_prdata, irq));
+    end
+  endtask
+
+  // irq may follow a register write one pclk cycle late
+  task automatic check_irq(logic want, string message);
+    repeat (2)
+      @(posedge pclk);
+    #(APB_SKEW);
+    if (irq !== want)
+      fail(message);
+  endtask
+
+  // irq with INT_ENABLE left at its reset value
+  bit irq_held_low = 1'b0;
+
+  always @(negedge pclk)
+    if (irq_held_low && presetn && irq !== 1'b0)
+      fail("irq high while INT_ENABLE is 0");
+
+  // resets
+  task automatic power_up(bit release_family = 1'b1);
+    realtime start;
+    @(posedge clk_core);
+    start = $realtime;
+    repeat (5)
+      @(posedge clk_core);
+    if ($realtime - start < 4.95 * period_ns || $realtime - start > 5.05 * period_ns)
+      fail($sformatf("clk_core period %0.4f ns, asked for %0.4f ns", ($realtime - start) / 5.0, period_ns));
+    #0.1;
+    div_start = 1'b1;
+    @(posedge clk_core);
+    #0.1;
+    div_start = 1'b0;
+    repeat (40)
+      @(posedge clk_core);
+    check_apb_quiet(2);
+    @(posedge pclk);
+    #(APB_SKEW);
+    presetn = 1'b1;
+    if (release_family)
+      release_family_reset();
+  endtask
+
+  task automatic release_family_reset();
+    @(posedge clk_core);
+    #0.3;
+    rst_n = 1'b1;
+    family_reset = 1'b0;
+  endtask
+
+  task automatic check_family_quiet(int half_cycles);
+    for (int i = 0; i < half_cycles; i++) begin
+      half_sample();
+      if (s_axis_cap_tready !== 1'b0 || m_axis_aln_tvalid !== 1'b0)
+        fail($sformatf("rst_n low: s_axis_cap_tready %0b m_axis_aln_tvalid %0b, both must be 0",
+                       s_axis_cap_tready, m_axis_aln_tvalid));
+    end
+  endtask
+
+  // packets in flight are lost with the family and the STATUS counters restart, so the
+  // scoreboard drops what is pending. The source keeps offering its beat through reset.
+  task automatic assert_family_reset();
+    #0.37;
+    rst_n = 1'b0;
+    family_reset = 1'b1;
+    if (source_beat > 0)
+      source_fragment = 1'b1;
+    expected.delete();
+    packets_received = 0;
+    errors_expected = 0;
+
+    // domain resets follow synchronously
+    repeat (4)
+      half_sample();
+  endtask
+
+  task automatic wait_tready(int half_cycles, string what);
+    for (int i = 0; i < half_cycles; i++) begin
+      half_sample();
+      if (s_axis_cap_tready)
+        return;
+    end
+    fail($sformatf("s_axis_cap_tready still low %0d clk_half cycles after %s", half_cycles, what));
+  endtask
+
+  // end of run
+  task automatic drain();
+    int cycles = 0;
+    sink_stall = 1'b0;
+    sink_ready_percent = 100;
+    while (expected.size() != 0 || sink_beat != 0) begin
+      half_drive();
+      cycles++;
+      if (cycles > DRAIN_TIMEOUT && expected.size() == 0)
+        fail($sformatf("packet %0d stopped after %0d beats", packets_received, sink_beat));
+      if (cycles > DRAIN_TIMEOUT)
+        fail($sformatf("%0d packets missing, the next from capture slot %0d (port %0d)", expected.size(),
+                       expected[0].slot, expected[0].tid));
+    end
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] status;
+    drain();
+
+    // no packet may follow
+    repeat (600)
+      half_drive();
+    apb_read(REG_STATUS, status);
+    if (status[7:0] !== 8'(packets_received) || status[15:8] !== 8'(errors_expected) || status[16] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h: packets %0d errors %0d busy %0b, expected %0d %0d 0", status, status[7:0],
+                     status[15:8], status[16], packets_received % 256, errors_expected % 256));
+    $display("run %s: %0d packets checked, %0d captures rejected", test_name, packets_received, errors_expected);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic start_traffic_run();
+    power_up();
+    start_sink();
+    repeat (64)
+      @(posedge clk_core);
+    apb_write(REG_CTRL, 32'h1);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint start;
+    longint steady;
+    int count = 2 * NCAP;
+    start_traffic_run();
+    start = core_cycle;
+    for (int i = 0; i < count; i++) begin
+      source_wait_until(start + longint'(i) * WORKLOAD_PERIOD);
+      send_capture(i % NCAP, port_of(i % NCAP));
+    end
+    drain();
+
+    // steady state, from the ninth packet on
+    steady = (packet_end[count - 1] - packet_end[8]) / longint'(count - 9);
+    $display("FIGURE capture_interval_cycles %0d", steady);
+
+    // the count runs from the last input beat to the last output beat and includes the wait
+    // for the bank and for seq_start, so it bounds the lane's own count from above
+    $display("FIGURE lane_capture_cycles %0d", max_latency);
+    if (steady > 425)
+      fail($sformatf("%0d core cycles between packets in steady state, limit 425", steady));
+  endtask
+
+  task automatic run_accuracy();
+    int delay;
+    int gain;
+    logic signed [15:0] true_q12;
+    int true_delay;
+    int true_gain;
+    real delay_error;
+    real gain_error;
+    real worst_delay = 0.0;
+    real worst_gain = 0.0;
+    start_traffic_run();
+
+    // two rounds of one capture per port, so no status is overwritten before it is read
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 8; i++)
+        send_capture(8 * round + i, port_of(8 * round + i));
+      drain();
+      for (int i = 8 * round; i < 8 * round + 8; i++) begin
+        read_status(i, delay, gain);
+        true_q12 = channel_mem[i][31:16];
+        true_delay = int'(true_q12);
+        true_gain = gain_mdb_mem[i];
+        if (gain == 0)
+          fail($sformatf("GAIN_%0d reads 0 after capture slot %0d", port_of(i), i));
+        delay_error = (delay - true_delay) * 1000.0 / 4096.0;
+        gain_error = 20000.0 * $log10(gain / 16384.0) - true_gain;
+        $display("capture %0d port %0d: delay %0.4f samples (true %0.4f), gain %0.3f dB (true %0.3f)", i,
+                 port_of(i), delay / 4096.0, true_delay / 4096.0, 20.0 * $log10(gain / 16384.0),
+                 true_gain / 1000.0);
+        if (delay_error < 0.0)
+          delay_error = -delay_error;
+        if (gain_error < 0.0)
+          gain_error = -gain_error;
+        if (delay_error > worst_delay)
+          worst_delay = delay_error;
+        if (gain_error > worst_gain)
+          worst_gain = gain_error;
+      end
+    end
+    $display("FIGURE delay_error_msamples %0d", $rtoi(worst_delay + 0.5));
+    $display("FIGURE gain_error_mdb %0d", $rtoi(worst_gain + 0.5));
+    if (status_mismatch != "")
+      fail(status_mismatch);
+    if (worst_delay > 62.5)
+      fail($sformatf("delay error %0.1f thousandths of a sample, limit 62.5", worst_delay));
+    if (worst_gain > 100.0)
+      fail($sformatf("gain error %0.1f thousandths of a dB, limit 100", worst_gain));
+  endtask
+
+  task automatic run_burst();
+    start_traffic_run();
+
+    // packets do not depend on tid while nothing is held, so ports are shuffled freely
+    for (int i = 0; i < NCAP + 4; i++)
+      send_capture((5 * i) % NCAP, (3 * i + 1) % 8);
+  endtask
+
+  task automatic run_backpressure();
+    start_traffic_run();
+    fork
+      begin
+        for (int i = 0; i < 12; i++)
+          send_capture(i, port_of(i));
+      end
+      begin
+        wait (sink_beat >= 30);
+        sink_stall = 1'b1;
+        repeat (800)
+          half_drive();
+        sink_stall = 1'b0;
+        sink_ready_percent = 50;
+        repeat (600)
+          half_drive();
+        sink_stall = 1'b1;
+        repeat (700)
+          half_drive();
+        sink_stall = 1'b0;
+        sink_ready_percent = 20;
+        repeat (1500)
+          half_drive();
+        for (int i = 0; i < 6; i++) begin
+          sink_ready_percent = 100;
+          sink_stall = 1'b1;
+          repeat (150 + 40 * i)
+            half_drive();
+          sink_stall = 1'b0;
+          sink_ready_percent = 70;
+          repeat (200)
+            half_drive();
+        end
+      end
+    join
+  endtask
+
+  task automatic run_backtoback();
+    start_traffic_run();
+    send_capture(0, port_of(0));
+    send_capture(8, port_of(8));
+    send_capture(1, port_of(1));
+    send_capture(9, port_of(9));
+    send_capture(2, port_of(2));
+    drain();
+
+    // three captures of one port in a row
+    send_capture(3, 5);
+    send_capture(11, 5);
+    send_capture(4, 5);
+  endtask
+
+  task automatic wait_int_status(logic [31:0] bits, int polls);
+    logic [31:0] data;
+    for (int i = 0; i < polls; i++) begin
+      apb_read(REG_INT_STATUS, data);
+      if ((data & bits) == bits)
+        return;
+    end
+    fail($sformatf("INT_STATUS bits 0x%0h not set after %0d reads", bits, polls));
+  endtask
+
+  task automatic run_malformed();
+    logic [31:0] data;
+    start_traffic_run();
+    apb_write(REG_INT_ENABLE, INT_CAP_ERROR);
+    send_capture(0, port_of(0));
+    send_capture(1, port_of(1), 50, 49);
+    send_capture(2, port_of(2));
+    source_idle(20);
+    wait_int_status(INT_CAP_ERROR, 50);
+    check_irq(1'b1, "irq low with INT_STATUS.cap_error and INT_ENABLE.cap_error set");
+    apb_write(REG_INT_STATUS, INT_CAP_ERROR);
+    apb_expect(REG_INT_STATUS, 32'h0, INT_CAP_ERROR);
+    check_irq(1'b0, "irq still high after INT_STATUS.cap_error was cleared");
+
+    // late tlast, 12 beats after the 128th
+    send_capture(3, port_of(3), 140, 139);
+    send_capture(4, port_of(4));
+    send_capture(5, port_of(5), 1, 0);
+    send_capture(6, port_of(6));
+    source_idle(20);
+    wait_int_status(INT_CAP_ERROR, 50);
+    send_capture(7, port_of(7), 127, 126);
+    send_capture(8, port_of(8));
+
+    // short captures back to back, each one an error of its own
+    send_capture(9, port_of(9), 1, 0);
+    send_capture(10, port_of(10), 2, 1);
+    send_capture(11, port_of(11), 1, 0);
+    send_capture(12, port_of(12), 3, 2);
+    send_capture(13, port_of(13));
+    drain();
+    apb_read(REG_STATUS, data);
+    if (data[15:8] !== 8'(errors_expected))
+      fail($sformatf("STATUS capture errors %0d after %0d malformed captures", data[15:8], errors_expected));
+  endtask
+
+  task automatic run_hold();
+    int port = port_of(HOLD_SLOT);
+    int others[$];
+    int normal = -1;
+    for (int i = 0; i < NCAP; i++)
+      if (port_of(i) != port)
+        others.push_back(i);
+      else if (normal < 0)
+        normal = i;
+    start_traffic_run();
+    apb_write(REG_INT_ENABLE, INT_COMMIT_DONE);
+
+    // staging rewrite and commit while other ports run
+    fork
+      begin
+        for (int i = 0; i < 6; i++)
+          send_capture(others[i], port_of(others[i]));
+      end
+      begin
+        repeat (1500)
+          @(posedge clk_core);
+        apb_write(REG_HOLD, 32'(1 << port));
+        write_staging();
+        apb_write(REG_COMMIT, 32'h100 | port);
+        wait_int_status(INT_COMMIT_DONE, 50);
+        check_irq(1'b1, "irq low with INT_STATUS.commit_done and INT_ENABLE.commit_done set");
+        apb_write(REG_INT_STATUS, INT_COMMIT_DONE);
+        check_irq(1'b0, "irq still high after INT_STATUS.commit_done was cleared");
+        apb_expect(REG_STATUS, 32'h0, 32'h0001_0000);
+        check_table(port);
+      end
+    join
+
+    // held capture among others
+    send_capture(others[6], port_of(others[6]));
+    send_capture(HOLD_SLOT, port);
+    send_capture(others[7], port_of(others[7]));
+    drain();
+    check_status(HOLD_SLOT);
+    check_table(port);
+    apb_expect(REG_HOLD, 32'(1 << port), 32'hFF);
+
+    // released again: the engine's own corrections
+    apb_write(REG_HOLD, 32'h0);
+    send_capture(normal, port);
+    drain();
+    check_status(normal);
+  endtask
+
+  task automatic run_rst_mid();
+    logic [31:0] data;
+    logic error;
+    int tries;
+    start_traffic_run();
+    fork
+      begin
+        for (int i = 0; i < NCAP + 4; i++)
+          send_capture(i % NCAP, port_of(i % NCAP));
+      end
+      begin
+        wait (sink_beat >= 10 && sink_beat <= 100 && source_beat >= 10 && source_beat <= 100);
+
+        // rst_n falls just after a family read has gone out, which must still complete
+        fork
+          apb_access(1'b0, REG_STATUS, '0, data, error);
+          begin
+            repeat (2)
+              @(posedge pclk);
+            #2.0;
+            $display("rst_n asserted at core cycle %0d: capture beat %0d, packet beat %0d, %0d packets out",
+                     core_cycle, source_beat, sink_beat, packets_received);
+            assert_family_reset();
+          end
+        join
+        $display("STATUS read across rst_n: pslverr %0b, data 0x%08h", error, data);
+        fork
+          check_family_quiet(60);
+          begin
+            repeat (3)
+              @(posedge pclk);
+            apb_read(REG_STATUS, data, 1'b1);
+            apb_expect(REG_CTRL, 32'h1);
+          end
+        join
+
+        // access in the first pclk cycle after release. The family may still be leaving reset,
+        // so pslverr is allowed for a few accesses, but never a hang or wrong data.
+        @(posedge pclk);
+        #(APB_SKEW);
+        rst_n = 1'b1;
+        family_reset = 1'b0;
+        fork
+          wait_tready(64, "rst_n release");
+          begin
+            tries = 0;
+            do begin
+              apb_access(1'b0, REG_STATUS, '0, data, error, tries == 0);
+              tries++;
+            end while (error && tries < 6);
+            if (error)
+              fail("STATUS reads still give pslverr 6 accesses after rst_n was released");
+            $display("first STATUS read after rst_n release took %0d accesses", tries);
+            if (data !== 32'h0)
+              fail($sformatf("STATUS 0x%08h in the first access after rst_n, expected 0", data));
+          end
+        join
+      end
+    join
+  endtask
+
+  task automatic run_preset_mid();
+    logic [31:0] data;
+    logic error;
+    int others[$];
+    for (int i = 0; i < 2 * NCAP; i++)
+      if (port_of(i % NCAP) != 7)
+        others.push_back(i % NCAP);
+    start_traffic_run();
+
+    // port 7 carries no traffic here, so its hold bit shows whether the family kept its state
+    apb_write(REG_HOLD, 32'h80);
+    write_staging();
+    apb_write(REG_INT_ENABLE, INT_PACKET_DONE);
+    fork
+      begin
+        foreach (others[i])
+          send_capture(others[i], port_of(others[i]));
+      end
+      begin
+        wait (packets_received >= 1);
+        repeat (8)
+          @(posedge pclk);
+        check_irq(1'b1, "irq low after a packet with INT_ENABLE.packet_done set");
+        wait (sink_beat >= 10 && source_beat >= 10 && source_beat <= 100);
+
+        // presetn falls while a COMMIT of the idle port 7 is being copied
+        fork
+          begin
+            apb_access(1'b1, REG_COMMIT, 32'h107, data, error);
+            if (!apb_aborted)
+              fail("COMMIT write completed although presetn fell during it");
+          end
+          begin
+            repeat (5)
+              @(posedge pclk);
+            #3.3;
+            presetn = 1'b0;
+          end
+        join
+        $display("presetn asserted at core cycle %0d: capture beat %0d, packet beat %0d", core_cycle,
+                 source_beat, sink_beat);
+
+        // psel and penable held high must be ignored
+        @(posedge pclk);
+        #(APB_SKEW);
+        apb_psel = 1'b1;
+        apb_paddr = REG_ID;
+        apb_pwrite = 1'b0;
+        @(posedge pclk);
+        #(APB_SKEW);
+        apb_penable = 1'b1;
+        check_apb_quiet(6);
+        @(posedge pclk);
+        #(APB_SKEW);
+        apb_idle();
+
+        // first pclk cycle after release
+        presetn = 1'b1;
+        apb_access(1'b0, REG_CTRL, '0, data, error, 1'b1);
+        if (error !== 1'b0 || data !== 32'h0)
+          fail($sformatf("first access after presetn: CTRL 0x%08h pslverr %0b, expected 0x0 0", data, error));
+        apb_expect(REG_INT_ENABLE, 32'h0);
+        apb_expect(REG_INT_STATUS, 32'h0, INT_CAP_ERROR | INT_COMMIT_DONE);
+        apb_expect(REG_STAGE_IDX, 32'h0);
+        apb_expect(REG_TBL_IDX, 32'h0);
+        apb_expect(REG_ID, ID_VALUE);
+        check_irq(1'b0, "irq high after presetn with INT_ENABLE at reset");
+        apb_expect(REG_HOLD, 32'h80, 32'hFF);
+
+        // CTRL.enable is back at 0, so the next capture must wait
+        while (source_beat != 0)
+          half_drive();
+        begin
+          longint accepted = beats_accepted;
+          repeat (200)
+            half_drive();
+          if (beats_accepted != accepted || source_beat != 0)
+            fail("a capture was accepted with CTRL.enable at its reset value");
+        end
+        apb_write(REG_CTRL, 32'h1);
+
+        // the cut copy left port 7 in an unknown state, so it is written again
+        write_staging();
+        apb_write(REG_INT_STATUS, 32'h7);
+        apb_write(REG_COMMIT, 32'h107);
+        wait_int_status(INT_COMMIT_DONE, 50);
+        check_table(7);
+        apb_write(REG_HOLD, 32'h0);
+      end
+    join
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] id;
+    logic [11:0] unlisted [11] = '{12'h006, 12'h018, 12'h01C, 12'h03C, 12'h080, 12'h0FC, 12'h100, 12'h400,
+                                   12'h804, 12'h810, 12'hFFC};
+    logic [11:0] family [6] = '{REG_HOLD, REG_STATUS, REG_TBL_LO, REG_DELAY0, REG_GAIN0 + 12'h38, REG_DELAY0 + 12'h18};
+
+    // family still in reset, register block running
+    power_up(1'b0);
+    start_sink();
+    repeat (64)
+      @(posedge clk_core);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_CTRL, 32'h0);
+    foreach (family[i])
+      apb_read(family[i], data, 1'b1);
+    apb_write(REG_HOLD, 32'hFF, 1'b1);
+    apb_write(REG_COMMIT, 32'h101, 1'b1);
+    apb_write(REG_CTRL, 32'h1);
+    apb_expect(REG_CTRL, 32'h1);
+    check_family_quiet(20);
+    apb_write(REG_CTRL, 32'h0);
+    release_family_reset();
+    repeat (64)
+      @(posedge clk_core);
+
+    // reset values
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_CTRL, 32'h0);
+    apb_expect(REG_INT_STATUS, 32'h0);
+    apb_expect(REG_INT_ENABLE, 32'h0);
+    apb_expect(REG_HOLD, 32'h0);
+    apb_expect(REG_STATUS, 32'h0);
+    apb_expect(REG_STAGE_IDX, 32'h0);
+    apb_expect(REG_TBL_IDX, 32'h0);
+    check_irq(1'b0, "irq high after reset");
+
+    // read-write fields
+    apb_write(REG_CTRL, '1);
+    apb_write(REG_INT_ENABLE, '1);
+    apb_write(REG_HOLD, '1);
+    apb_write(REG_STAGE_IDX, '1);
+    apb_write(REG_TBL_IDX, '1);
+    apb_write(REG_STAGE_LO, 32'hA5C3_0F96);
+    apb_write(REG_STAGE_HI, 32'h5A3C_F069);
+    apb_expect(REG_CTRL, 32'h1);
+    apb_expect(REG_INT_ENABLE, 32'h7);
+    apb_expect(REG_HOLD, 32'hFF);
+    apb_expect(REG_STAGE_IDX, 32'hF);
+    apb_expect(REG_TBL_IDX, 32'h7F);
+    apb_expect(REG_STAGE_LO, 32'hA5C3_0F96);
+    apb_expect(REG_STAGE_HI, 32'h5A3C_F069);
+    check_irq(1'b0, "irq high with INT_STATUS clear");
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_INT_ENABLE, 32'h0);
+    apb_write(REG_HOLD, 32'h0);
+    apb_write(REG_STAGE_IDX, 32'h5);
+    apb_write(REG_TBL_IDX, 32'h2A);
+    apb_expect(REG_CTRL, 32'h0);
+    apb_expect(REG_INT_ENABLE, 32'h0);
+    apb_expect(REG_HOLD, 32'h0);
+    apb_expect(REG_STAGE_IDX, 32'h5);
+    apb_expect(REG_TBL_IDX, 32'h2A);
+
+    // read-only registers ignore writes
+    apb_read(REG_TBL_HI, data);
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_STATUS, '1);
+    apb_write(REG_TBL_HI, ~data);
+    apb_write(REG_DELAY0, '1);
+    apb_write(REG_GAIN0, '1);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_STATUS, 32'h0);
+    apb_expect(REG_TBL_HI, data);
+
+    // unlisted addresses, including aliases of CTRL and HOLD
+    foreach (unlisted[i])
+      apb_write(unlisted[i], '1);
+    foreach (unlisted[i])
+      apb_expect(unlisted[i], 32'h0);
+    apb_expect(REG_CTRL, 32'h0);
+    apb_expect(REG_HOLD, 32'h0);
+    apb_expect(REG_INT_ENABLE, 32'h0);
+    apb_read(12'h800, id);
+    if (id !== 32'h0)
+      fail($sformatf("unlisted 0x800 reads 0x%08h", id));
+
+    // enable gates the capture input
+    fork
+      send_capture(0, port_of(0));
+      begin
+        repeat (300)
+          half_drive();
+        if (beats_accepted != 0)
+          fail("capture beats accepted with CTRL.enable low");
+        apb_write(REG_CTRL, 32'h1);
+      end
+    join
+
+    // cap_error and packet_done, W1C and irq
+    apb_write(REG_INT_ENABLE, INT_PACKET_DONE);
+    send_capture(1, port_of(1), 60, 59);
+    drain();
+    wait_int_status(INT_PACKET_DONE | INT_CAP_ERROR, 50);
+    check_irq(1'b1, "irq low with packet_done set and enabled");
+    apb_write(REG_INT_ENABLE, INT_COMMIT_DONE);
+    check_irq(1'b0, "irq high with only commit_done enabled and not set");
+    apb_write(REG_INT_ENABLE, INT_CAP_ERROR);
+    check_irq(1'b1, "irq low with cap_error set and enabled");
+    apb_write(REG_INT_STATUS, INT_PACKET_DONE | INT_COMMIT_DONE);
+    apb_expect(REG_INT_STATUS, INT_CAP_ERROR);
+    check_irq(1'b1, "irq fell although cap_error was not cleared");
+    apb_write(REG_INT_STATUS, INT_CAP_ERROR);
+    apb_expect(REG_INT_STATUS, 32'h0);
+    check_irq(1'b0, "irq high after INT_STATUS was cleared");
+    apb_expect(REG_STATUS, 32'h0000_0101);
+
+    // CTRL.enable cleared in mid capture
+    fork
+      begin
+        send_capture(2, port_of(2));
+        send_capture(3, port_of(3));
+      end
+      begin
+        wait (source_beat >= 20);
+        apb_write(REG_CTRL, 32'h0);
+        while (source_beat != 0 && source_beat != -1)
+          half_drive();
+        if (source_beat == -1)
+          fail("capture input accepted a second capture after CTRL.enable was cleared");
+        begin
+          longint accepted = beats_accepted;
+          repeat (300)
+            half_drive();
+          if (beats_accepted != accepted)
+            fail("capture input accepted beats after CTRL.enable was cleared");
+        end
+        apb_write(REG_CTRL, 32'h1);
+      end
+    join
+    drain();
+
+    // presetn alone during a TBL read, then the first access at once
+    apb_write(REG_TBL_IDX, 32'h13);
+    fork
+      apb_access(1'b0, REG_TBL_LO, '0, data, error);
+      begin
+        repeat (4)
+          @(posedge pclk);
+        #3.3;
+        presetn = 1'b0;
+      end
+    join
+    $display("TBL_LO read across presetn: aborted %0b", apb_aborted);
+    check_apb_quiet(3);
+    @(posedge pclk);
+    #(APB_SKEW);
+    presetn = 1'b1;
+    apb_access(1'b0, REG_TBL_IDX, '0, data, error, 1'b1);
+    if (error !== 1'b0 || data !== 32'h0)
+      fail($sformatf("first access after presetn: TBL_IDX 0x%08h pslverr %0b, expected 0x0 0", data, error));
+    apb_expect(REG_CTRL, 32'h0);
+    apb_expect(REG_STATUS, {16'h0000, 8'(errors_expected), 8'(packets_received)});
+    apb_write(REG_CTRL, 32'h1);
+    apb_write(REG_STAGE_IDX, 32'h5);
+
+    // family reset alone
+    apb_write(REG_INT_ENABLE, 32'h5);
+    assert_family_reset();
+    check_family_quiet(20);
+    foreach (family[i])
+      apb_read(family[i], data, 1'b1);
+    apb_expect(REG_CTRL, 32'h1);
+    apb_expect(REG_INT_ENABLE, 32'h5);
+    apb_expect(REG_STAGE_IDX, 32'h5);
+    release_family_reset();
+    repeat (64)
+      @(posedge clk_core);
+    apb_expect(REG_STATUS, 32'h0);
+    send_capture(4, port_of(4));
+  endtask
+
+  initial begin
+    load_vectors();
+    apb_idle();
+    start_watchdog(WATCHDOG_US);
+    irq_held_low = test_name inside {"workload", "accuracy", "burst", "backpressure", "backtoback"};
+    case (test_name)
+      "workload": run_workload();
+      "accuracy": run_accuracy();
+      "rst_mid": run_rst_mid();
+      "preset_mid": run_preset_mid();
+      "burst": run_burst();
+      "backpressure": run_backpressure();
+      "malformed": run_malformed();
+      "hold": run_hold();
+      "backtoback": run_backtoback();
+      "apb": run_apb();
+      default: fail($sformatf("unknown run +test=%s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
