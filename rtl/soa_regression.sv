@@ -41,19 +41,14 @@ module soa_regression #(
 
   import soa_tables_pkg::*;
 
-  // A copy may start only this early in a job, so that its 16 writes end
-  // before the job's first table access, which comes after step 36.
-  localparam int COMMIT_START_LIMIT = 16;
-
   // quotient and root bits per clk_qtr cycle
-  localparam int DIVIDER_STEPS = 4;
+  localparam int DIVIDER_STEPS = 2;
 
   // last subband read; the reads run k = 0..7 then 15 down to 8
   localparam logic [3:0] LAST_READ = 4'd8;
 
   // job control
   logic       active;
-  logic [5:0] step;
   logic       accept;
   logic [2:0] lane_q;
   logic [2:0] port_q;
@@ -66,19 +61,14 @@ module soa_regression #(
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      step   <= '0;
     end else if (accept) begin
       active <= 1'b1;
-      step   <= '0;
-    end else if (active) begin
-      if (step != 6'd63) begin
-        step <= step + 1'b1;
-      end
-      if (job_done) begin
-        active <= 1'b0;
-      end
+    end else if (job_done) begin
+      active <= 1'b0;
     end
   end
+
+  assign corr_lane = lane_q;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -116,169 +106,248 @@ module soa_regression #(
     end
   end
 
-  // input registers, two cycles after the index
-  logic               sample_valid;
-  logic [3:0]         sample_tag;
-  logic signed [31:0] sample_i;
-  logic signed [31:0] sample_q;
-  logic [31:0]        sample_power;
-
+  // the lane data is sampled by the cordic's first stage, two cycles after the index
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_delayed <= 1'b0;
-      sample_valid  <= 1'b0;
     end else begin
       issue_delayed <= issue_valid;
-      sample_valid  <= issue_delayed;
     end
   end
 
   always_ff @(posedge clk) begin
-    idx_delayed  <= reg_idx;
-    sample_tag   <= idx_delayed;
-    sample_i     <= reg_cross_i;
-    sample_q     <= reg_cross_q;
-    sample_power <= reg_power;
+    idx_delayed <= reg_idx;
   end
 
   // power sums, reference pairs at k < 8, observation pairs above
   logic [34:0] sum_ref;
   logic [34:0] sum_obs;
   logic        power_last;
+  logic        power_second;
+  logic [5:0]  norm_shift;
+  logic [5:0]  norm_shift_held;
+  logic [34:0] power_max;
+  logic [NORM_BITS-1:0] norm_result;
+  logic [34:0] power_sum;
+
+  // one adder serves both sums, the reads take k < 8 first
+  assign power_sum = (idx_delayed[3] ? sum_obs : sum_ref) + 35'(reg_power);
+
+  // one shifter normalises the reference sum, then the observation sum
+  assign norm_result = NORM_BITS'((power_last ? sum_ref : sum_obs) >> (power_last ? norm_shift : norm_shift_held));
+
+  always_ff @(posedge clk) begin
+    if (power_last) begin
+      norm_shift_held <= norm_shift;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (accept) begin
       sum_ref <= '0;
       sum_obs <= '0;
-    end else if (sample_valid && !sample_tag[3]) begin
-      sum_ref <= sum_ref + 35'(sample_power);
-    end else if (sample_valid) begin
-      sum_obs <= sum_obs + 35'(sample_power);
+    end else if (power_last) begin
+      sum_ref <= 35'(norm_result);
+    end else if (power_second) begin
+      sum_obs <= 35'(norm_result);
+    end else if (issue_delayed && !idx_delayed[3]) begin
+      sum_ref <= power_sum;
+    end else if (issue_delayed) begin
+      sum_obs <= power_sum;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      power_last <= 1'b0;
+      power_last   <= 1'b0;
+      power_second <= 1'b0;
     end else begin
-      power_last <= sample_valid && sample_tag == LAST_READ;
+      power_last   <= issue_delayed && idx_delayed == LAST_READ;
+      power_second <= power_last;
     end
   end
 
-  // phase and magnitude
-  logic        vector_valid;
-  logic [3:0]  vector_tag;
-  logic [15:0] vector_angle;
-  logic [33:0] vector_magnitude;
+  // rotation operands
+  logic        emit_active;
+  logic [3:0]  emit_count;
+  logic signed [20:0] rotate_x;
+  logic signed [15:0] rotate_z;
 
-  soa_cordic_vector u_vector (
+  // phase and magnitude, then the corrections, on one cordic
+  logic               early_valid;
+  logic               early_rotate;
+  logic [3:0]         early_tag;
+  logic               cordic_valid;
+  logic               cordic_rotate;
+  logic [3:0]         cordic_tag;
+  logic [15:0]        vector_angle;
+  logic [33:0]        vector_magnitude;
+  logic signed [20:0] cordic_x;
+  logic signed [20:0] cordic_y;
+  logic               vector_valid;
+  logic               rotate_valid;
+  logic [3:0]         vector_tag;
+  logic [3:0]         rotate_tag;
+
+  soa_cordic_vector u_cordic (
     .clk           (clk),
     .rst           (rst),
-    .in_valid      (sample_valid),
-    .in_tag        (sample_tag),
-    .in_x          (sample_i),
-    .in_y          (sample_q),
-    .out_valid     (vector_valid),
-    .out_tag       (vector_tag),
+    .in_valid      (issue_delayed || emit_active),
+    .in_rotate     (emit_active),
+    .in_tag        (emit_active ? emit_count : idx_delayed),
+    .in_x          (reg_cross_i),
+    .in_y          (reg_cross_q),
+    .in_rotate_x   (rotate_x),
+    .in_rotate_z   (rotate_z),
+    .early_valid   (early_valid),
+    .early_rotate  (early_rotate),
+    .early_tag     (early_tag),
+    .out_valid     (cordic_valid),
+    .out_rotate    (cordic_rotate),
+    .out_tag       (cordic_tag),
     .out_angle     (vector_angle),
-    .out_magnitude (vector_magnitude)
+    .out_magnitude (vector_magnitude),
+    .out_x         (cordic_x),
+    .out_y         (cordic_y)
   );
 
-  // unwrap in arrival order; subband 15 continues from subband 0
-  logic [15:0][19:0]  unwrapped;
-  logic [15:0][33:0]  magnitude;
-  logic [33:0]        max_magnitude;
-  logic signed [19:0] previous_u;
+  assign vector_valid = cordic_valid && !cordic_rotate;
+  assign rotate_valid = cordic_valid && cordic_rotate;
+  assign vector_tag   = cordic_tag;
+  assign rotate_tag   = cordic_tag;
+
+  // fitted subbands by slot; lane j of group g takes slot LANES * g + j,
+  // ordered so that a lane meets at most two distances |f|
+  localparam int LANES = 3;
+  localparam int GROUPS = 4;
+  localparam int SLOTS = LANES * GROUPS;
+  localparam int FITTED = 11;
+
+  if (FIT_FMAX != 5) begin : g_check_fit_fmax
+    $error("soa_regression expects FIT_FMAX of 5");
+  end
+
+  function automatic int slot_frequency(input int n);
+    case (n)
+      0: return 5;
+      1: return 4;
+      2: return 1;
+      3: return -5;
+      4: return -4;
+      5: return -1;
+      6: return 3;
+      7: return 2;
+      8: return 0;
+      9: return -3;
+      10: return -2;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int slot_subband(input int n);
+    return slot_frequency(n) < 0 ? slot_frequency(n) + 16 : slot_frequency(n);
+  endfunction
+
+  // the unwrapped phase of frequency f lies within (|f| + 1) * 2^15
+  function automatic int unwrap_bits(input int n);
+    int distance;
+    distance = slot_frequency(n) < 0 ? -slot_frequency(n) : slot_frequency(n);
+    return $clog2(distance + 1) + 16;
+  endfunction
+
+  function automatic logic [5:0] bit_length(input logic [33:0] value);
+    logic [5:0] length;
+    length = '0;
+    for (int b = 0; b < 34; b++) begin
+      if (value[b]) begin
+        length = 6'(b + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  // Unwrap in arrival order, subband 15 continuing from subband 0. A
+  // magnitude is kept as its top WEIGHT_BITS under the running maximum,
+  // which the final weight shift can only shorten further.
+  logic [SLOTS-1:0][18:0]            unwrapped;
+  logic [SLOTS-1:0][WEIGHT_BITS-1:0] coarse;
+  logic [SLOTS-1:0][4:0]             coarse_shift;
+  logic [5:0]         max_length;
+  logic [5:0]         length_next;
+  logic [4:0]         shift_next;
+  logic signed [18:0] previous_u;
   logic [15:0]        previous_phase;
-  logic signed [19:0] first_u;
+  logic signed [18:0] first_u;
   logic [15:0]        first_phase;
-  logic signed [19:0] base_u;
+  logic signed [18:0] base_u;
   logic [15:0]        base_phase;
   logic signed [15:0] phase_step;
-  logic signed [19:0] next_u;
-  logic               store_last;
+  logic signed [18:0] next_u;
 
-  assign base_u     = vector_tag == 4'd15 ? first_u : previous_u;
-  assign base_phase = vector_tag == 4'd15 ? first_phase : previous_phase;
-  assign phase_step = signed'(vector_angle - base_phase);
-  assign next_u     = vector_tag == 4'd0 ? 20'(signed'(vector_angle)) : base_u + 20'(phase_step);
+  assign base_u      = vector_tag == 4'd15 ? first_u : previous_u;
+  assign base_phase  = vector_tag == 4'd15 ? first_phase : previous_phase;
+  assign phase_step  = signed'(vector_angle - base_phase);
+  assign next_u      = vector_tag == 4'd0 ? 19'(signed'(vector_angle)) : base_u + 19'(phase_step);
+  assign length_next = bit_length(vector_magnitude) > max_length ? bit_length(vector_magnitude) : max_length;
+  assign shift_next  = length_next > 6'(WEIGHT_BITS) ? 5'(length_next - 6'(WEIGHT_BITS)) : 5'd0;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      max_magnitude <= '0;
+      max_length <= '0;
     end else if (vector_valid) begin
-      unwrapped[vector_tag] <= next_u;
-      magnitude[vector_tag] <= vector_magnitude;
-      previous_u            <= next_u;
-      previous_phase        <= vector_angle;
-      if (vector_magnitude > max_magnitude) begin
-        max_magnitude <= vector_magnitude;
-      end
+      max_length <= length_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vector_valid) begin
+      previous_u     <= next_u;
+      previous_phase <= vector_angle;
       if (vector_tag == 4'd0) begin
         first_u     <= next_u;
         first_phase <= vector_angle;
       end
+      for (int n = 0; n < FITTED; n++) begin
+        if (vector_tag == 4'(slot_subband(n))) begin
+          unwrapped[n]    <= (next_u <<< (19 - unwrap_bits(n))) >>> (19 - unwrap_bits(n));
+          coarse[n]       <= WEIGHT_BITS'(vector_magnitude >> shift_next);
+          coarse_shift[n] <= shift_next;
+        end
+      end
     end
   end
+
+  // fit sequence, counted from the last vector result
+  localparam int FIT_END = GROUPS + 8;
+
+  logic       fit_run;
+  logic [3:0] fit_step;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      store_last <= 1'b0;
-    end else begin
-      store_last <= vector_valid && vector_tag == LAST_READ;
+    if (rst || accept) begin
+      fit_run  <= 1'b0;
+      fit_step <= '0;
+    end else if (vector_valid && vector_tag == LAST_READ) begin
+      fit_run  <= 1'b1;
+      fit_step <= '0;
+    end else if (fit_run) begin
+      fit_step <= fit_step + 1'b1;
+      if (fit_step == 4'(FIT_END)) begin
+        fit_run <= 1'b0;
+      end
     end
   end
 
-  // fit steps 1 and 2: weights and products of the fitted subbands, half of
-  // them in each of two cycles, then the sums
-  function automatic int frequency(input int k);
-    return k < 8 ? k : k - 16;
-  endfunction
-
-  function automatic logic fitted(input int k);
-    return frequency(k) <= FIT_FMAX && frequency(k) >= -FIT_FMAX;
-  endfunction
-
-  function automatic int fitted_count();
-    int count;
-    count = 0;
-    for (int k = 0; k < 16; k++) begin
-      if (fitted(k)) begin
-        count++;
-      end
-    end
-    return count;
-  endfunction
-
-  function automatic int fitted_index(input int n);
-    int count;
-    count = 0;
-    for (int k = 0; k < 16; k++) begin
-      if (fitted(k) && count == n) begin
-        return k;
-      end else if (fitted(k)) begin
-        count++;
-      end
-    end
-    return 0;
-  endfunction
-
-  localparam int FITTED = fitted_count();
-  localparam int LANES = (FITTED + 1) / 2;
-
-  // sum widths from the bounds: weights are below 2^12, and the unwrapped
-  // phase of subband f is below (|f| + 1) * 2^15
+  // sum widths from the bounds, weights below 2^12
   function automatic longint fitted_total(input int power, input int offset);
     longint total;
     longint size;
     int     distance;
     total = 0;
-    for (int k = 0; k < 16; k++) begin
-      distance = frequency(k) < 0 ? -frequency(k) : frequency(k);
+    for (int n = 0; n < FITTED; n++) begin
+      distance = slot_frequency(n) < 0 ? -slot_frequency(n) : slot_frequency(n);
       size     = longint'(distance);
-      if (fitted(k)) begin
-        total += size ** power * (size + longint'(offset));
-      end
+      total   += size ** power * (size + longint'(offset));
     end
     return total;
   endfunction
@@ -295,211 +364,248 @@ module soa_regression #(
   localparam int FUB = $clog2(FU_MAX + 1) + 1;
   localparam int DETB = $clog2(W_MAX * FF_MAX + 1) + 1;
 
-  logic [5:0]         weight_shift;
-  logic [LANES-1:0][11:0] weight;
-  logic [LANES-1:0][19:0] lane_u;
-  logic [LANES-1:0][31:0] product;
-  logic [WB-1:0]         sum_w_next;
-  logic signed [FB-1:0]  sum_f_next;
-  logic [FFB-1:0]        sum_ff_next;
+  // fit steps 0 to GROUPS-1: weights and weight products of one group;
+  // groups 0 and 1 hold |f| = 5, 4, 1, groups 2 and 3 hold |f| = 3, 2, 0,
+  // and the odd groups are the negative frequencies
+  logic [4:0]                        weight_shift;
+  logic [LANES-1:0][WEIGHT_BITS-1:0] weight;
+  logic [LANES-1:0][18:0]            lane_u;
   logic [WB-1:0]         sum_w;
   logic signed [FB-1:0]  sum_f;
   logic [FFB-1:0]        sum_ff;
-  logic signed [UB-1:0]  sum_u_next;
-  logic signed [FUB-1:0] sum_fu_next;
   logic signed [UB-1:0]  sum_u;
   logic signed [FUB-1:0] sum_fu;
-  logic               fit1_valid;
-  logic               fit2_valid;
+  logic                  group_step;
+  logic                  group_far;
+  logic                  group_negative;
+  logic [FB-2:0]         weight_f;
+  logic [FFB-1:0]        weight_ff;
 
-  always_comb begin
-    weight_shift = '0;
-    for (int b = 0; b < 34; b++) begin
-      if (max_magnitude[b]) begin
-        weight_shift = b + 1 > WEIGHT_BITS ? 6'(b + 1 - WEIGHT_BITS) : 6'd0;
-      end
-    end
-  end
-
-  // lane j takes fitted subband j first, then fitted subband j + LANES
-  logic [LANES-1:0][33:0] lane_magnitude;
+  assign weight_shift   = max_length > 6'(WEIGHT_BITS) ? 5'(max_length - 6'(WEIGHT_BITS)) : 5'd0;
+  assign group_step     = fit_run && fit_step < 4'(GROUPS);
+  assign group_far      = fit_step < 4'd2;
+  assign group_negative = fit_step[0];
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      if (store_last) begin
-        lane_magnitude[j] = magnitude[fitted_index(j)];
-        lane_u[j]         = unwrapped[fitted_index(j)];
-      end else if (j + LANES < FITTED) begin
-        lane_magnitude[j] = magnitude[fitted_index(j + LANES)];
-        lane_u[j]         = unwrapped[fitted_index(j + LANES)];
-      end else begin
-        lane_magnitude[j] = '0;
-        lane_u[j]         = '0;
+      weight[j] = '0;
+      lane_u[j] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (fit_step == 4'(g) && LANES * g + j < FITTED) begin
+          weight[j] = coarse[LANES * g + j] >> (weight_shift - coarse_shift[LANES * g + j]);
+          lane_u[j] = unwrapped[LANES * g + j];
+        end
       end
-      weight[j] = 12'(lane_magnitude[j] >> weight_shift);
     end
   end
 
-  always_comb begin
-    sum_w_next  = store_last ? '0 : sum_w;
-    sum_f_next  = store_last ? '0 : sum_f;
-    sum_ff_next = store_last ? '0 : sum_ff;
-    for (int j = 0; j < LANES; j++) begin
-      sum_w_next = sum_w_next + WB'(weight[j]);
-      if (store_last) begin
-        sum_f_next  = sum_f_next + signed'(FB'(weight[j])) * FB'(frequency(fitted_index(j)));
-        sum_ff_next = sum_ff_next + FFB'(weight[j]) * FFB'(frequency(fitted_index(j)) ** 2);
-      end else if (j + LANES < FITTED) begin
-        sum_f_next  = sum_f_next + signed'(FB'(weight[j])) * FB'(frequency(fitted_index(j + LANES)));
-        sum_ff_next = sum_ff_next + FFB'(weight[j]) * FFB'(frequency(fitted_index(j + LANES)) ** 2);
-      end
-    end
-  end
+  // 5 w0 + 4 w1 + w2 or 3 w0 + 2 w1, and 25 w0 + 16 w1 + w2 or 9 w0 + 4 w1
+  assign weight_f  = group_far ? ((17'(weight[0]) + 17'(weight[1])) << 2) + 17'(weight[0]) + 17'(weight[2])
+                               : ((17'(weight[0]) + 17'(weight[1])) << 1) + 17'(weight[0]);
+  assign weight_ff = group_far ? ((FFB'(weight[0]) + FFB'(weight[1])) << 4) + (FFB'(weight[0]) << 3)
+                                 + FFB'(weight[0]) + FFB'(weight[2])
+                               : (FFB'(weight[0]) << 3) + FFB'(weight[0]) + (FFB'(weight[1]) << 2);
 
   always_ff @(posedge clk) begin
-    if (store_last || fit1_valid) begin
-      sum_w  <= sum_w_next;
-      sum_f  <= sum_f_next;
-      sum_ff <= sum_ff_next;
-      for (int j = 0; j < LANES; j++) begin
-        product[j] <= signed'(32'(weight[j])) * 32'(signed'(lane_u[j]));
-      end
+    if (group_step) begin
+      sum_w  <= (fit_step == 4'd0 ? '0 : sum_w) + WB'(weight[0]) + WB'(weight[1]) + WB'(weight[2]);
+      sum_f  <= (fit_step == 4'd0 ? '0 : sum_f) + (FB'(weight_f) ^ {FB{group_negative}}) + FB'(group_negative);
+      sum_ff <= (fit_step == 4'd0 ? '0 : sum_ff) + weight_ff;
     end
   end
 
-  always_comb begin
-    sum_u_next  = fit1_valid ? '0 : sum_u;
-    sum_fu_next = fit1_valid ? '0 : sum_fu;
-    for (int j = 0; j < LANES; j++) begin
-      if (fit1_valid) begin
-        sum_u_next  = sum_u_next + UB'(signed'(product[j]));
-        sum_fu_next = sum_fu_next + FUB'(signed'(product[j])) * FUB'(frequency(fitted_index(j)));
-      end else if (j + LANES < FITTED) begin
-        sum_u_next  = sum_u_next + UB'(signed'(product[j]));
-        sum_fu_next = sum_fu_next + FUB'(signed'(product[j])) * FUB'(frequency(fitted_index(j + LANES)));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fit1_valid || fit2_valid) begin
-      sum_u  <= sum_u_next;
-      sum_fu <= sum_fu_next;
-    end
-  end
-
-  // fit step 3: cross products of the sums on two multipliers, the
-  // determinant's while the phase sums finish, then two per cycle
+  // fit steps GROUPS to GROUPS+5: cross products of the sums on the same
+  // multipliers, the right operand cut into 12-bit pieces
   localparam int LA = (WB > FFB ? WB : FFB) + 1;
   localparam int RA = FFB + 1 > FUB ? FFB + 1 : FUB;
-  localparam int PA = LA + RA;
-  localparam int PB = FB + FUB;
-  localparam int NUMB = (PA > PB ? PA : PB) + 1;
-
-  logic signed [LA-1:0]  left_a;
-  logic signed [RA-1:0]  right_a;
-  logic signed [FB-1:0]  left_b;
-  logic signed [FUB-1:0] right_b;
-  logic signed [PA-1:0]  product_a;
-  logic signed [PB-1:0]  product_b;
-  logic signed [PA-1:0]  term_ww_ff;
-  logic signed [PB-1:0]  term_f_f;
-  logic signed [PA-1:0]  term_w_fu;
-  logic signed [PB-1:0]  term_f_u;
-  logic signed [PA-1:0]  term_ff_u;
-  logic signed [PB-1:0]  term_f_fu;
-  logic                  fit3_valid;
-  logic                  fit4_valid;
-
-  always_comb begin
-    left_b = sum_f;
-    if (fit2_valid) begin
-      left_a  = signed'(LA'(sum_w));
-      right_a = signed'(RA'(sum_ff));
-      right_b = FUB'(sum_f);
-    end else if (fit3_valid) begin
-      left_a  = signed'(LA'(sum_w));
-      right_a = RA'(sum_fu);
-      right_b = FUB'(sum_u);
-    end else begin
-      left_a  = signed'(LA'(sum_ff));
-      right_a = RA'(sum_u);
-      right_b = sum_fu;
-    end
-  end
-
-  assign product_a = PA'(left_a) * PA'(right_a);
-  assign product_b = PB'(left_b) * PB'(right_b);
-
-  always_ff @(posedge clk) begin
-    if (fit2_valid) begin
-      term_ww_ff <= product_a;
-      term_f_f   <= product_b;
-    end
-    if (fit3_valid) begin
-      term_w_fu <= product_a;
-      term_f_u  <= product_b;
-    end
-    if (fit4_valid) begin
-      term_ff_u <= product_a;
-      term_f_fu <= product_b;
-    end
-  end
-
-  // fit step 4: determinant and rounded-division operands
+  localparam int NUMB = LA + RA + 1;
   localparam int NW = NUMB + 2;
   localparam int DW = DETB + 1;
+  localparam int PIECE = 12;
 
-  logic signed [NUMB-1:0] det_next;
-  logic signed [NUMB-1:0] slope_num_next;
-  logic signed [NUMB-1:0] intercept_num_next;
-  logic signed [NUMB-1:0] slope_magnitude;
-  logic signed [NUMB-1:0] intercept_magnitude;
-  logic [NW-1:0]          slope_dividend;
-  logic [NW-1:0]          intercept_dividend;
-  logic [DW-1:0]          fit_divisor;
-  logic                   det_positive;
+  if (LA > 20 || RA > 3 * PIECE) begin : g_check_cross_widths
+    $error("soa_regression cross products exceed the 13 x 20 multipliers");
+  end
+
+  logic signed [19:0]     cross_left;
+  logic signed [RA-1:0]   cross_right;
+  logic [3:0]             cross_step;
+  logic                   cross_phase;
+
+  assign cross_step  = fit_step - 4'(GROUPS);
+  assign cross_phase = fit_step >= 4'(GROUPS);
+
+  always_comb begin
+    case (cross_step)
+      4'd0: begin
+        cross_left  = 20'(sum_w);
+        cross_right = signed'(RA'(sum_ff));
+      end
+      4'd1: begin
+        cross_left  = -20'(sum_f);
+        cross_right = RA'(sum_f);
+      end
+      4'd2: begin
+        cross_left  = 20'(sum_ff);
+        cross_right = RA'(sum_u);
+      end
+      4'd3: begin
+        cross_left  = -20'(sum_f);
+        cross_right = RA'(sum_fu);
+      end
+      4'd4: begin
+        cross_left  = 20'(sum_w);
+        cross_right = RA'(sum_fu);
+      end
+      default: begin
+        cross_left  = -20'(sum_f);
+        cross_right = RA'(sum_u);
+      end
+    endcase
+  end
+
+  // 13 x 20 signed multipliers, radix-4 booth rows modulo 2^33
+  function automatic logic [32:0] booth_product(input logic [12:0] a, input logic [19:0] b);
+    logic [13:0] digits;
+    logic [20:0] single;
+    logic [20:0] double;
+    logic [2:0]  digit;
+    logic [20:0] magnitude;
+    logic        negate;
+    logic [32:0] negations;
+    logic [32:0] total;
+    digits    = {a[12], a};
+    single    = {b[19], b};
+    double    = {b, 1'b0};
+    negations = '0;
+    total     = '0;
+    for (int j = 0; j < 7; j++) begin
+      digit  = {digits[2*j+1], digits[2*j], j == 0 ? 1'b0 : digits[2*j-1]};
+      negate = digit[2] && digit[1:0] != 2'b11;
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = single;
+        3'b011, 3'b100: magnitude = double;
+        default: magnitude = '0;
+      endcase
+      total = total + (33'(signed'(negate ? ~magnitude : magnitude)) << (2 * j));
+      negations[2*j] = negate;
+    end
+    return total + negations;
+  endfunction
+
+  logic signed [LANES-1:0][12:0] factor_a;
+  logic signed [LANES-1:0][19:0] factor_b;
+  logic [LANES-1:0][32:0]        product;
+  logic [3:0]                    product_step;
+
+  // After the fit the multipliers also prescale the inverse gain for the
+  // rotations, CORDIC_KINV taken in two 12-bit pieces.
+  logic        scale_product;
+  logic        scale_assemble;
+  logic [15:0] inverse;
+
+  if (CORDIC_KINV >= 1 << 15) begin : g_check_kinv
+    $error("soa_regression expects CORDIC_KINV below 2^15");
+  end
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      if (scale_product) begin
+        factor_a[j] = j == 0 ? 13'(CORDIC_KINV % (1 << PIECE)) : j == 1 ? 13'(CORDIC_KINV >> PIECE) : '0;
+        factor_b[j] = 20'(inverse);
+      end else if (cross_phase) begin
+        factor_a[j] = j == LANES - 1 ? 13'(signed'(cross_right[PIECE*j +: PIECE]))
+                                     : {1'b0, cross_right[PIECE*j +: PIECE]};
+        factor_b[j] = cross_left;
+      end else begin
+        factor_a[j] = {1'b0, weight[j]};
+        factor_b[j] = 20'(signed'(lane_u[j]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fit_run || scale_product) begin
+      for (int j = 0; j < LANES; j++) begin
+        product[j] <= booth_product(factor_a[j], factor_b[j]);
+      end
+      product_step <= scale_product ? 4'(GROUPS) : fit_step;
+    end
+  end
+
+  // fit steps 1 to GROUPS: phase sums
+  logic signed [33:0] product_pair;
+  logic signed [35:0] product_f;
+  logic               product_sum_step;
+  logic               product_far;
+  logic               product_negative;
+
+  assign product_sum_step = fit_run && fit_step >= 4'd1 && fit_step <= 4'(GROUPS);
+  assign product_far      = product_step < 4'd2;
+  assign product_negative = product_step[0];
+  assign product_pair     = 34'(signed'(product[0])) + 34'(signed'(product[1]));
+  assign product_f        = (36'(product_pair) <<< (product_far ? 2 : 1)) + 36'(signed'(product[0]))
+                          + (product_far ? 36'(signed'(product[2])) : 36'sd0);
+
+  always_ff @(posedge clk) begin
+    if (product_sum_step) begin
+      sum_u  <= (fit_step == 4'd1 ? '0 : sum_u) + UB'(product_pair) + UB'(signed'(product[2]));
+      sum_fu <= (fit_step == 4'd1 ? '0 : sum_fu) + (FUB'(product_f) ^ {FUB{product_negative}})
+              + FUB'(product_negative);
+    end
+  end
+
+  // Each cross product is assembled a step after its pieces, and every
+  // second one subtracts the one before: determinant at step GROUPS+2,
+  // intercept numerator at GROUPS+4, slope numerator at GROUPS+6. The
+  // numerators go straight into the dividend 2 |n| + det, held in term.
+  logic signed [NUMB-1:0] cross_value;
+  logic [NW-1:0]          term;
+  // the determinant is a sum of squares, below 2^(DETB-1)
+  logic signed [DETB-1:0] det;
+  logic                   cross_negative;
   logic                   slope_negative;
   logic                   intercept_negative;
-  logic                   fit5_valid;
-  logic                   fit6_valid;
+  logic [3:0]             assembly_step;
+  logic                   assembly_valid;
 
-  assign det_next            = NUMB'(term_ww_ff) - NUMB'(term_f_f);
-  assign slope_num_next      = NUMB'(term_w_fu) - NUMB'(term_f_u);
-  assign intercept_num_next  = NUMB'(term_ff_u) - NUMB'(term_f_fu);
-  assign slope_magnitude     = slope_num_next < 0 ? -slope_num_next : slope_num_next;
-  assign intercept_magnitude = intercept_num_next < 0 ? -intercept_num_next : intercept_num_next;
+  assign assembly_step  = product_step - 4'(GROUPS);
+  assign assembly_valid = fit_run && fit_step > 4'(GROUPS) && fit_step <= 4'(GROUPS + 6);
+  assign cross_value    = (assembly_step[0] ? signed'(NUMB'(term)) : '0) + NUMB'(signed'(product[0]))
+                        + (NUMB'(signed'(product[1])) <<< PIECE) + (NUMB'(signed'(product[2])) <<< (2 * PIECE));
 
   always_ff @(posedge clk) begin
-    if (fit5_valid) begin
-      det_positive       <= det_next > 0;
-      slope_negative     <= slope_num_next < 0;
-      intercept_negative <= intercept_num_next < 0;
-      fit_divisor        <= DW'(det_next) << 1;
-      slope_dividend     <= (NW'(slope_magnitude) << 1) + NW'(det_next);
-      intercept_dividend <= (NW'(intercept_magnitude) << 1) + NW'(det_next);
+    if (assembly_valid && !assembly_step[0]) begin
+      term <= NW'(cross_value);
+    end
+    if (assembly_valid && assembly_step == 4'd1) begin
+      det <= DETB'(cross_value);
+    end
+    if (assembly_valid && (assembly_step == 4'd3 || assembly_step == 4'd5)) begin
+      term <= NW'(det) + ((NW'(cross_value) << 1) ^ {NW{cross_negative}}) + NW'(cross_negative);
+    end
+    if (assembly_valid && assembly_step == 4'd3) begin
+      intercept_negative <= cross_negative;
+    end
+    if (assembly_valid && assembly_step == 4'd5) begin
+      slope_negative <= cross_negative;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fit1_valid <= 1'b0;
-      fit2_valid <= 1'b0;
-      fit3_valid <= 1'b0;
-      fit4_valid <= 1'b0;
-      fit5_valid <= 1'b0;
-      fit6_valid <= 1'b0;
-    end else begin
-      fit1_valid <= store_last;
-      fit2_valid <= fit1_valid;
-      fit3_valid <= fit2_valid;
-      fit4_valid <= fit3_valid;
-      fit5_valid <= fit4_valid;
-      fit6_valid <= fit5_valid;
-    end
-  end
+  assign cross_negative = cross_value < 0;
 
-  // slope and intercept
+  // rounded divisions by 2 det
+  logic [DW-1:0] fit_divisor;
+  logic          det_positive;
+  logic          start_intercept;
+  logic          start_slope;
+
+  assign start_intercept = fit_run && cross_step == 4'd5;
+  assign start_slope     = fit_run && cross_step == 4'd8;
+  assign fit_divisor     = DW'(det) << 1;
+  assign det_positive    = det > 0;
+
+  // intercept divider; the slope goes to the gain terms' divider
   logic        slope_done;
   logic [15:0] slope_quotient;
   logic        slope_overflow;
@@ -510,42 +616,31 @@ module soa_regression #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        intercept_overflow;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   soa_regression_divider #(
-    .NW    (NW),
-    .DW    (DW),
-    .QW    (16),
-    .STEPS (DIVIDER_STEPS)
-  ) u_slope_divider (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (fit6_valid),
-    .numerator   (slope_dividend),
-    .denominator (fit_divisor),
-    .done        (slope_done),
-    .quotient    (slope_quotient),
-    .overflow    (slope_overflow)
-  );
-
-  // the slope saturates at 2^15 first, so 16 quotient bits serve it
-  if (DIV_QBITS < 16) begin : g_check_div_qbits
-    $error("soa_regression expects DIV_QBITS of at least 16");
-  end
-
-  soa_regression_divider #(
-    .NW    (NW),
+    .HW    (NW - DIV_QBITS),
     .DW    (DW),
     .QW    (DIV_QBITS),
     .STEPS (DIVIDER_STEPS)
   ) u_intercept_divider (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (fit6_valid),
-    .numerator   (intercept_dividend),
-    .denominator (fit_divisor),
-    .done        (intercept_done),
-    .quotient    (intercept_quotient),
-    .overflow    (intercept_overflow)
+    .clk            (clk),
+    .rst            (rst),
+    .start          (start_intercept),
+    .cycles         (5'(DIV_QBITS / DIVIDER_STEPS)),
+    .numerator_high ((NW - DIV_QBITS)'(term >> DIV_QBITS)),
+    .numerator_low  (DIV_QBITS'(term)),
+    .denominator    (fit_divisor),
+    .active         (),
+    .done           (intercept_done),
+    .quotient       (intercept_quotient),
+    .overflow       (intercept_overflow)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // the slope saturates at 2^15 first, so 16 quotient bits serve it
+  if (DIV_QBITS < 16 || DIV_QBITS % DIVIDER_STEPS != 0) begin : g_check_div_qbits
+    $error("soa_regression expects DIV_QBITS of at least 16, whole cycles");
+  end
 
   // delay, whole-sample part and residual slope
   logic signed [15:0] delay_next;
@@ -553,13 +648,18 @@ module soa_regression #(
   logic signed [3:0]  d_int_next;
   logic signed [15:0] delay;
   logic signed [3:0]  d_int;
+  // the residual angle step wraps like the angle
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [16:0] residual;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]        intercept_bounded;
+  logic               intercept_ready;
   logic [15:0]        intercept;
   logic               delay_ready;
-  logic               intercept_ready;
-  logic [15:0]        intercept_bounded;
 
   assign intercept_bounded = intercept_overflow ? 16'hFFFF : intercept_quotient[15:0];
+  // the divider keeps its quotient until the next job
+  assign intercept         = !det_positive ? '0 : intercept_negative ? -intercept_bounded : intercept_bounded;
 
   always_comb begin
     if (!det_positive) begin
@@ -585,20 +685,16 @@ module soa_regression #(
       d_int    <= d_int_next;
       residual <= 17'(delay_next) - (17'(d_int_next) <<< DELAY_FRAC);
     end
-    if (intercept_done) begin
-      intercept <= !det_positive ? '0 : intercept_negative ? -intercept_bounded : intercept_bounded;
-    end
   end
 
-  // gain from the power sums
-  logic [5:0]  norm_shift;
-  logic [34:0] power_max;
+  // gain terms from the power sums
   logic [NORM_BITS-1:0] ref_norm;
   logic [NORM_BITS-1:0] obs_norm;
   logic        power_zero;
   logic        norm_valid;
 
-  assign power_max = sum_ref > sum_obs ? sum_ref : sum_obs;
+  // the larger sum has the bit length of the two ORed
+  assign power_max = sum_ref | sum_obs;
 
   always_comb begin
     norm_shift = '0;
@@ -609,116 +705,183 @@ module soa_regression #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (power_last) begin
-      ref_norm   <= NORM_BITS'(sum_ref >> norm_shift);
-      obs_norm   <= NORM_BITS'(sum_obs >> norm_shift);
-      power_zero <= NORM_BITS'(sum_ref >> norm_shift) == '0 || NORM_BITS'(sum_obs >> norm_shift) == '0;
-    end
-  end
+  // the sums are normalised in place
+  assign ref_norm   = NORM_BITS'(sum_ref);
+  assign obs_norm   = NORM_BITS'(sum_obs);
+  assign power_zero = ref_norm == '0 || obs_norm == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       norm_valid <= 1'b0;
     end else begin
-      norm_valid <= power_last;
+      norm_valid <= power_second;
     end
   end
 
   localparam int RATIO_NW = NORM_BITS + (RATIO_GAIN_FRAC > RATIO_INV_FRAC ? RATIO_GAIN_FRAC : RATIO_INV_FRAC);
 
-  if (RATIO_QBITS != 32) begin : g_check_ratio_qbits
-    $error("soa_regression expects RATIO_QBITS of 32, the square root radicand");
+  // One divider takes the inverse ratio, then the slope, then the gain
+  // ratio. The inverse needs only 30 quotient bits because any larger ratio
+  // saturates its root at 32767. The roots follow the divider two bits a
+  // cycle, the 30-bit radicand skipping its leading zero pair.
+  localparam int INVERSE_QBITS = 30;
+  localparam int SLOPE_QBITS = 16;
+  localparam int HIGH_BITS = NW - SLOPE_QBITS;
+
+  if (RATIO_QBITS != 32 || DIVIDER_STEPS != 2 || HIGH_BITS < RATIO_NW - INVERSE_QBITS) begin : g_check_ratio
+    $error("soa_regression expects RATIO_QBITS of 32 and two divider steps per cycle");
   end
 
-  logic        ratio_done;
-  logic [31:0] ratio_gain_quotient;
-  logic        ratio_gain_overflow;
-  logic [31:0] ratio_inv_quotient;
-  logic        ratio_inv_overflow;
+  typedef enum logic [1:0] {
+    DIVIDE_INVERSE,
+    DIVIDE_SLOPE,
+    DIVIDE_GAIN
+  } divide_t;
 
-  soa_regression_divider #(
-    .NW    (RATIO_NW),
-    .DW    (NORM_BITS),
-    .QW    (32),
-    .STEPS (DIVIDER_STEPS)
-  ) u_gain_divider (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (norm_valid),
-    .numerator   (RATIO_NW'(obs_norm) << RATIO_GAIN_FRAC),
-    .denominator (ref_norm),
-    .done        (ratio_done),
-    .quotient    (ratio_gain_quotient),
-    .overflow    (ratio_gain_overflow)
-  );
+  logic [RATIO_NW-1:0]  inverse_numerator;
+  logic [RATIO_NW-1:0]  gain_numerator;
+  logic                 start_gain;
+  logic                 divide_start;
+  divide_t              divide_next;
+  divide_t              divide_job;
+  logic [4:0]           divide_cycles;
+  logic [HIGH_BITS-1:0] divide_high;
+  logic [31:0]          divide_low;
+  logic [DW-1:0]        divide_denominator;
+  logic                 divide_active;
+  logic                 divide_done;
+  // the slope reads 16 quotient bits, the roots the newest two
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]          divide_quotient;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 divide_overflow;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  soa_regression_divider #(
-    .NW    (RATIO_NW),
-    .DW    (NORM_BITS),
-    .QW    (32),
-    .STEPS (DIVIDER_STEPS)
-  ) u_inverse_divider (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (norm_valid),
-    .numerator   (RATIO_NW'(ref_norm) << RATIO_INV_FRAC),
-    .denominator (obs_norm),
-    .done        (),
-    .quotient    (ratio_inv_quotient),
-    .overflow    (ratio_inv_overflow)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  assign inverse_numerator = RATIO_NW'(ref_norm) << RATIO_INV_FRAC;
+  assign gain_numerator    = RATIO_NW'(obs_norm) << RATIO_GAIN_FRAC;
+  assign start_gain        = divide_done && divide_job == DIVIDE_SLOPE;
+  assign divide_start      = norm_valid || start_slope || start_gain;
 
-  logic        root_done;
-  logic [15:0] gain_root;
-  logic [15:0] inverse_root;
-  logic [15:0] gain;
-  logic [15:0] inverse;
-  logic        gain_ready;
+  always_comb begin
+    if (start_slope) begin
+      divide_next   = DIVIDE_SLOPE;
+      divide_cycles = 5'(SLOPE_QBITS / 2);
+      divide_high   = HIGH_BITS'(term >> SLOPE_QBITS);
+      divide_low    = {SLOPE_QBITS'(term), (32 - SLOPE_QBITS)'(0)};
+    end else if (start_gain) begin
+      divide_next   = DIVIDE_GAIN;
+      divide_cycles = 5'd16;
+      divide_high   = HIGH_BITS'(gain_numerator >> 32);
+      divide_low    = 32'(gain_numerator);
+    end else begin
+      divide_next   = DIVIDE_INVERSE;
+      divide_cycles = 5'(INVERSE_QBITS / 2);
+      divide_high   = HIGH_BITS'(inverse_numerator >> INVERSE_QBITS);
+      divide_low    = {INVERSE_QBITS'(inverse_numerator), (32 - INVERSE_QBITS)'(0)};
+    end
+  end
 
-  soa_regression_sqrt #(
-    .STEPS (DIVIDER_STEPS)
-  ) u_gain_sqrt (
-    .clk      (clk),
-    .rst      (rst),
-    .start    (ratio_done),
-    .radicand (ratio_gain_overflow ? 32'hFFFF_FFFF : ratio_gain_quotient),
-    .done     (root_done),
-    .root     (gain_root)
-  );
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  soa_regression_sqrt #(
-    .STEPS (DIVIDER_STEPS)
-  ) u_inverse_sqrt (
-    .clk      (clk),
-    .rst      (rst),
-    .start    (ratio_done),
-    .radicand (ratio_inv_overflow ? 32'hFFFF_FFFF : ratio_inv_quotient),
-    .done     (),
-    .root     (inverse_root)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  // the operands stay in their registers for the whole division
+  always_comb begin
+    case (divide_start ? divide_next : divide_job)
+      DIVIDE_SLOPE: divide_denominator = fit_divisor;
+      DIVIDE_GAIN:  divide_denominator = DW'(ref_norm);
+      default:      divide_denominator = DW'(obs_norm);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    if (root_done) begin
-      gain    <= power_zero ? '0 : gain_root;
-      inverse <= power_zero || inverse_root[15] ? 16'h7FFF : inverse_root;
+    if (rst) begin
+      divide_job <= DIVIDE_INVERSE;
+    end else if (divide_start) begin
+      divide_job <= divide_next;
+    end
+  end
+
+  soa_regression_divider #(
+    .HW    (HIGH_BITS),
+    .DW    (DW),
+    .QW    (32),
+    .STEPS (DIVIDER_STEPS)
+  ) u_divider (
+    .clk            (clk),
+    .rst            (rst),
+    .start          (divide_start),
+    .cycles         (divide_cycles),
+    .numerator_high (divide_high),
+    .numerator_low  (divide_low),
+    .denominator    (divide_denominator),
+    .active         (divide_active),
+    .done           (divide_done),
+    .quotient       (divide_quotient),
+    .overflow       (divide_overflow)
+  );
+
+  assign slope_done     = divide_done && divide_job == DIVIDE_SLOPE;
+  assign slope_quotient = divide_quotient[15:0];
+  assign slope_overflow = divide_overflow;
+
+  // square roots
+  logic        root_gain;
+  logic        root_step;
+  logic        root_done;
+  logic        inverse_overflow;
+  logic [15:0] root;
+  logic        inverse_ready;
+  logic        gain_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      root_step <= 1'b0;
+      root_done <= 1'b0;
+    end else begin
+      root_step <= divide_start ? divide_next != DIVIDE_SLOPE : divide_active && divide_job != DIVIDE_SLOPE;
+      root_done <= divide_done && divide_job != DIVIDE_SLOPE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      root_gain <= 1'b0;
+    end else if (divide_start) begin
+      root_gain <= divide_next == DIVIDE_GAIN;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (divide_done && divide_job == DIVIDE_INVERSE) begin
+      inverse_overflow <= divide_overflow;
+    end
+  end
+
+  soa_regression_sqrt u_sqrt (
+    .clk   (clk),
+    .clear (divide_start && divide_next != DIVIDE_SLOPE),
+    .step  (root_step),
+    .pair  (root_gain && divide_overflow ? 2'b11 : divide_quotient[1:0]),
+    .root  (root)
+  );
+
+  assign inverse       = power_zero || inverse_overflow ? 16'h7FFF : root;
+  assign scale_product = root_done && !root_gain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scale_assemble <= 1'b0;
+    end else begin
+      scale_assemble <= scale_product;
     end
   end
 
   // job progress flags
   logic stat_sent;
-  logic emit_started;
 
   always_ff @(posedge clk) begin
     if (rst || accept) begin
       delay_ready     <= 1'b0;
       intercept_ready <= 1'b0;
-      gain_ready      <= 1'b0;
-      stat_sent       <= 1'b0;
+      inverse_ready <= 1'b0;
+      gain_ready    <= 1'b0;
+      stat_sent     <= 1'b0;
     end else begin
       if (slope_done) begin
         delay_ready <= 1'b1;
@@ -726,7 +889,10 @@ module soa_regression #(
       if (intercept_done) begin
         intercept_ready <= 1'b1;
       end
-      if (root_done) begin
+      if (scale_assemble) begin
+        inverse_ready <= 1'b1;
+      end
+      if (root_done && root_gain) begin
         gain_ready <= 1'b1;
       end
       if (stat_valid) begin
@@ -744,25 +910,19 @@ module soa_regression #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    stat_port  <= port_q;
-    stat_delay <= delay;
-    stat_gain  <= gain;
-  end
+  assign stat_port  = port_q;
+  assign stat_delay = delay;
+  // the gain root stays in place until the next job's first division
+  assign stat_gain  = power_zero ? '0 : root;
 
-  // corrections: one rotation per cycle, k = 0..15
-  logic        emit_active;
-  logic [3:0]  emit_count;
-  logic [15:0] emit_angle;
-
+  // corrections: one rotation per cycle, k = 0..15, from the slope's arrival
   always_ff @(posedge clk) begin
     if (rst || accept) begin
-      emit_active  <= 1'b0;
-      emit_started <= 1'b0;
-      emit_count   <= '0;
-    end else if (!emit_started && active && delay_ready && intercept_ready && gain_ready) begin
-      emit_active  <= 1'b1;
-      emit_started <= 1'b1;
+      emit_active <= 1'b0;
+      emit_count  <= '0;
+    end else if (slope_done && active) begin
+      emit_active <= 1'b1;
+      emit_count  <= '0;
     end else if (emit_active) begin
       emit_count <= emit_count + 1'b1;
       if (emit_count == 4'd15) begin
@@ -771,45 +931,49 @@ module soa_regression #(
     end
   end
 
-  assign emit_angle = intercept + 16'(residual * 17'(signed'(emit_count)));
+  soa_cordic_rotate u_rotate (
+    .clk             (clk),
+    .scale_load      (scale_assemble),
+    .scale_value     (21'(cross_value >>> (CORDIC_KINV_FRAC - ROT_GUARD))),
+    .angle_load      (slope_done),
+    .angle_advance   (emit_active),
+    .angle_turn      (emit_count == 4'd7),
+    .angle_start     (intercept),
+    .angle_step      (residual[15:0]),
+    .out_x           (rotate_x),
+    .out_z           (rotate_z)
+  );
 
-  logic               rotate_valid;
-  logic [3:0]         rotate_tag;
+  // rotation result, guard bits off, saturated
+  function automatic logic signed [15:0] saturate(input logic signed [20:0] value);
+    logic signed [20:0] shifted;
+    shifted = value >>> ROT_GUARD;
+    if (shifted > 21'sd32767) begin
+      return 16'sh7FFF;
+    end else if (shifted < -21'sd32768) begin
+      return -16'sh8000;
+    end
+    return shifted[15:0];
+  endfunction
+
   logic signed [15:0] rotate_re;
   logic signed [15:0] rotate_im;
 
-  soa_cordic_rotate u_rotate (
-    .clk          (clk),
-    .rst          (rst),
-    .in_valid     (emit_active),
-    .in_tag       (emit_count),
-    .in_magnitude (inverse),
-    .in_angle     (emit_angle),
-    .out_valid    (rotate_valid),
-    .out_tag      (rotate_tag),
-    .out_re       (rotate_re),
-    .out_im       (rotate_im)
-  );
+  assign rotate_re = saturate(cordic_x);
+  assign rotate_im = saturate(cordic_y);
 
-  // held port: table reads timed so that the data meets the rotation output
-  logic [1:0] emit_pipe;
-  logic [1:0][3:0] emit_tag_pipe;
-  logic       held_read;
+  // held port: the table read is issued two stages ahead of the rotation
+  // output so that its data meets the correction register
+  logic held_read;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      emit_pipe <= '0;
-    end else begin
-      emit_pipe <= {emit_pipe[0], emit_active};
-    end
-  end
+  assign held_read = early_valid && early_rotate && held;
 
-  always_ff @(posedge clk) begin
-    emit_tag_pipe[0] <= emit_count;
-    emit_tag_pipe[1] <= emit_tag_pipe[0];
-  end
-
-  assign held_read = emit_pipe[1] && held;
+  // A copy may start only while the job's 16 reads run, so that its 16
+  // writes end long before the job's first table access in cycle 47.
+  logic       commit_active;
+  logic       commit_last;
+  logic [2:0] commit_port_q;
+  logic       commit_start;
 
   // correction output, table write in the same cycle
   logic [63:0] entry;
@@ -827,20 +991,22 @@ module soa_regression #(
     end
   end
 
+  // the correction register also carries the staging entries to the table
   always_ff @(posedge clk) begin
-    corr_lane <= lane_q;
-    corr_idx  <= rotate_tag;
-    corr_data <= held ? tbl_rdata : entry;
+    corr_idx <= rotate_tag;
+    if (commit_active) begin
+      corr_data <= commit_data;
+    end else begin
+      corr_data <= held ? tbl_rdata : entry;
+    end
   end
 
+  assign tbl_wdata = corr_data;
+
   // staging copy
-  logic       commit_active;
-  logic       commit_last;
-  logic [2:0] commit_port_q;
-  logic       commit_start;
 
   assign commit_start = commit_req && !commit_active && !commit_last && !commit_ack
-                     && (!active || step < 6'(COMMIT_START_LIMIT));
+                     && (!active || issue_valid);
 
   // the acknowledge follows the cycle in which the last entry is written
   always_ff @(posedge clk) begin
@@ -902,13 +1068,11 @@ module soa_regression #(
 
   always_ff @(posedge clk) begin
     if (engine_write) begin
-      tbl_addr  <= {port_q, rotate_tag};
-      tbl_wdata <= entry;
+      tbl_addr <= {port_q, rotate_tag};
     end else if (held_read) begin
-      tbl_addr <= {port_q, emit_tag_pipe[1]};
+      tbl_addr <= {port_q, early_tag};
     end else if (commit_active) begin
-      tbl_addr  <= {commit_port_q, commit_idx};
-      tbl_wdata <= commit_data;
+      tbl_addr <= {commit_port_q, commit_idx};
     end else begin
       tbl_addr <= apb_tbl_idx;
     end
@@ -919,6 +1083,9 @@ module soa_regression #(
     if (!rst) begin
       assert (!(commit_active && (engine_write || held_read)));
       assert (!(job_valid && active));
+      assert (!(slope_done && active) || ((intercept_done || intercept_ready)
+                                          && (inverse_ready || scale_assemble)));
+      assert (!(divide_active && (norm_valid || start_slope)));
     end
   end
 

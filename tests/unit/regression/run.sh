@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/regression/engine
+build=${BUILD:-$root/build/regression/engine}
 package=${PACKAGE:-$root/rtl/soa_tables_pkg.sv}
 mkdir -p "$build"
 OMP_NUM_THREADS=2 python3 "$root/tests/unit/regression/gen_cases.py" --out "$build/cases" --package "$package"
