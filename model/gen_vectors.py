@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import cmath
 import math
 import pathlib
@@ -75,9 +76,14 @@ def syn_words(stored_re, stored_im):
     return words
 
 
+def configured_taps():
+    text = (pathlib.Path(__file__).resolve().parent.parent / "rtl" / "soa_config_pkg.sv").read_text()
+    return int(re.search(r"localparam int TAPS = (\d+);", text).group(1))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--taps", type=int, default=configured_taps())
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent
                                              / "tests" / "cases" / "vectors"))
     args = parser.parse_args()

@@ -2,7 +2,7 @@
 
 module soa_tb;
 
-  localparam int TAPS = 4;
+  localparam int TAPS = soa_config_pkg::TAPS;
   localparam int NCAP = 16;
   localparam int NBEATS = (512 - 16 * TAPS) / 4;
   localparam int CAP_BEATS = 128;
