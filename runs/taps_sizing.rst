@@ -3,7 +3,7 @@ TAPS sizing at first synthesis
 
 The lane was synthesized at each accepted value of ``TAPS`` with the flow's synthesis settings
 (ORFS hierarchical synthesis at the slow corner, empty adder map, ``SYNTH_ARGS = -noabc``, LVT, RVT
-and SLVT). The RTL was the tree of commit 5e9c0a4 with only ``soa_config_pkg::TAPS`` changed, and the
+and SLVT). The RTL was the tree of commit a41781b with only ``soa_config_pkg::TAPS`` changed, and the
 counts are Yosys's totals for ``soa_lane``, buffers included.
 
 ====== ============ ============== ==========================
