@@ -6,7 +6,9 @@ worked through it step by step, its budgets were recomputed, and only faults
 that could be shown with a failing case were kept. Each finding below has a
 fix in the specification and a test or run that covers it. The first table
 holds the findings on the original plan, the second those on the plan after
-its fixes.
+its fixes. The bench runs named below all pass with ``signoff run
+signoff/icterine_soa.toml --only lock,design,bench`` on commit f68535d at 3
+taps.
 
 Findings on the plan
 --------------------
@@ -56,10 +58,10 @@ Findings on the plan
      - The edge windows read 14 words of the other stream through the address
        wrap, which biased the gain by about 1 dB at +6 dB and a phase of pi/2.
        Samples 456 to 511 had no complete windows, and 14 beats were partial.
-     - Window m covers samples 8m - 56 to 8m + 7 of its own stream, with zeros
-       outside. The correlator uses full windows only. A packet holds only
-       completely reconstructed pairs, now reference samples 4 to 451 in 112
-       beats (SR1).
+     - Window m covers samples 8m - (16 x ``TAPS`` - 8) to 8m + 7 of its own
+       stream (8m - 40 at 3 taps), with zeros outside. The correlator uses
+       full windows only. A packet holds only completely reconstructed pairs,
+       reference samples 4 to 467 in 116 beats at 3 taps (SR1).
      - ``accuracy`` with the +6 dB, pi/2 channel and bit-exact packets,
        ``workload``
    * - DR5
@@ -75,12 +77,14 @@ Findings on the plan
      - The subband magnitude falls with delay (0.884 at 4 samples, which made
        the gain read 1.07 dB low), and the subband at the Nyquist edge gave a
        delay error of 0.088 samples at 0.5 samples.
-     - Least-squares fit against signed subband frequency, weighted by
-       correlation magnitude. The gain is divided by the subband decorrelation
-       at the fitted delay, taken from a small table derived from the
-       prototype.
+     - Least-squares fit against signed subband frequency f, weighted by
+       correlation magnitude, over the subbands with ``|f|`` of at most 5. The
+       correlator also sums the observation power, and the gain is the square
+       root of the observation power over the reference power, which does not
+       fall with delay.
      - ``accuracy`` at delays of -4, -0.5, +0.5 and +4 samples and gains of -6
-       and +6 dB, with the delay and gain error figures
+       and +6 dB, with the delay and gain error figures (largest errors 13
+       msamples and 20 mdB on commit f68535d)
    * - DR7
      - medium
      - The regression engine stayed with a lane through its 72-cycle
@@ -88,7 +92,7 @@ Findings on the plan
        seven lanes waited, and lane 7 took 3,384 cycles.
      - Each correction goes to ``TBL`` and to the lane in the same clk_qtr
        cycle, and a held port reads ``TBL`` in place of the rotation. The
-       engine is held for 240 cycles.
+       engine is held for 65 clk_qtr cycles (260 core cycles) a job.
      - ``burst`` with ``lane_capture_cycles``, ``workload``
    * - DR8
      - high
@@ -105,9 +109,12 @@ Findings on the plan
      - The lane's registers and multipliers alone need at least 4,600 um2 of
        cells, which a 6,000 um2 lane at 62% and a 320 by 380 um die cannot
        hold.
-     - The lane is planned at 8,000 to 9,000 um2 and the die at about 370 by
-       420 um, both fixed from the cell area of the first synthesis.
-     - the first synthesis's cell area and the floorplan derived from it
+     - The lane and die are derived from the cell area of the first
+       synthesis. At 3 taps the lane has 99,657 cells and 13,358 um2, so it
+       needs about 21,500 um2 at 62% (about 147 by 147 um), and the die is
+       about 620 by 510 um. These are derived, not placed, figures.
+     - the run record *TAPS sizing at first synthesis* and the floorplan
+       derived from it. Open until placement.
    * - DR10
      - medium
      - Each fakeram input needs about 55 ps of hold. With the SRAMs on a clock
@@ -148,9 +155,9 @@ Findings on the fixed plan
      - The output stage shifts the observation by the fitted whole-sample
        delay when it pairs samples, and the corrections carry only the
        fraction, at most half a sample (0.04 dB midway). A packet holds
-       reference samples 4 to 451 (112 beats at 4 taps).
-     - ``accuracy`` and ``workload`` with bit-exact packets, and the
-       reconstruction figure of the reference model
+       reference samples 4 to 467 (116 beats at 3 taps).
+     - bench runs ``accuracy`` and ``workload`` with bit-exact packets, and
+       the reconstruction figure of the reference model
    * - SR2
      - high
      - The latency from ``div_start`` to the divider restart was not
@@ -160,7 +167,7 @@ Findings on the fixed plan
      - The latency is exactly 4 core cycles for all nine dividers, even and a
        multiple of 4, and the chip restarts its dividers 4k cycles from the
        sampling edge. ``div_start`` has a minimum and a maximum input delay.
-     - all bench runs, because the testbench clocks its AXI agents from a
+     - all ten bench runs, because the testbench clocks its AXI agents from a
        divider of its own started by ``div_start``, and the input delays of
        ``div_start`` in the constraints
    * - SR3
@@ -171,7 +178,7 @@ Findings on the fixed plan
      - The writer starts at word 0 after every ``tlast``. A capture whose
        ``tlast`` is not on beat 128 is discarded with an error, and beats
        after beat 128 are dropped up to the next ``tlast``.
-     - ``rst_mid`` and ``malformed``
+     - bench runs ``rst_mid`` and ``malformed``
    * - SR4
      - medium
      - Rewriting a held port's entries during traffic could still mix two sets
@@ -180,7 +187,7 @@ Findings on the fixed plan
      - Software writes a staging buffer, and ``COMMIT`` copies it into ``TBL``
        in 16 consecutive clk_qtr cycles between loads. A load waits for a copy
        at most 16 clk_qtr cycles (64 core cycles).
-     - ``hold``
+     - bench run ``hold``
    * - SR5
      - high
      - The lane registered ``aln_tready``, so it saw a stall one cycle late.
@@ -189,4 +196,4 @@ Findings on the fixed plan
      - ``aln_tready`` is a permission to send. At most 2 beats follow its
        fall, and the arbiter accepts all of them into a skid buffer of four
        beats.
-     - ``backpressure``
+     - bench run ``backpressure``

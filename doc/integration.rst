@@ -2,9 +2,10 @@ Icterine-SOA integration notes
 ==============================
 
 Icterine-SOA is delivered as one hard block with its eight lanes placed
-inside. The outline is a rectangle of about 370 by 420 um (estimate, fixed
-from the first synthesis). The AXI ports are on the west edge, and the clock,
-reset, start, test and APB ports on the north edge. Signals use layers up to
+inside. The outline is a rectangle of about 620 by 510 um. This is derived
+from the lane's first synthesis (99,657 cells and 13,358 um2 at 3 taps, taken
+at 62% utilisation) and is not a placed figure. The AXI ports are on the west
+edge, and the clock, reset, start, test and APB ports on the north edge. Signals use layers up to
 M7, and the block takes its supply on M8 and M9. Port lists, formats and
 registers are given in *Icterine-SOA interface*.
 
@@ -74,6 +75,12 @@ The power-up sequence is the following:
 3. Release ``rst_n`` at or after edge E + 4, and release ``presetn``.
 4. Write ``INT_ENABLE`` and ``HOLD`` as needed, and set ``CTRL.enable`` to
    accept captures.
+
+The register block sees the family's reset through a synchroniser on pclk.
+An access to a family register (``HOLD``, for example) in the first few pclk
+cycles after ``rst_n`` is released can therefore still complete with
+``apb_pslverr`` high and no effect, and software repeats it. A write to a
+read-only register is ignored and completes with ``apb_pslverr`` low.
 
 While the family is in reset the block holds ``s_axis_cap_tready`` and
 ``m_axis_aln_tvalid`` low. A packet cut by ``rst_n`` ends without ``tlast``,
@@ -145,9 +152,9 @@ The block has 18 chains.
    * - ``scan_in[16]``, ``scan_in[17]``, ``scan_out[16]``, ``scan_out[17]``
      - the top's own registers
 
-At the planned register counts a lane chain holds about 2,950 flops. The chain
-lengths of the hand-off are those of the final netlist. The ASAP7 scan flops
-have only an inverting output, so the shifted data is inverted at each flop
+At the first synthesis's count of about 16,000 flip-flops in a lane, a lane
+chain holds about 8,000 flops. The chain lengths of the hand-off are those of
+the final netlist. The ASAP7 scan flops have only an inverting output, so the shifted data is inverted at each flop
 along a chain. The scan flops have no reset pin. A shift leaves the datapath
 registers with shifted data, and the block must be reset with ``rst_n``,
 ``presetn`` and ``div_start`` before functional use.

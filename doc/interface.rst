@@ -212,11 +212,11 @@ later beats is ignored. ``tvalid`` may be low between beats.
 Aligned packets
 ~~~~~~~~~~~~~~~
 
-A packet is ``N_BEATS`` beats (112 at 4 taps), with ``tid`` equal to the port
+A packet is ``N_BEATS`` beats (116 at 3 taps), with ``tid`` equal to the port
 of its capture and ``tlast`` on the last beat. Beat j holds reference samples
 n = 4 + 4j to 7 + 4j in bits 95:0, as they arrived in the capture, and the
 aligned observation samples for the same n in bits 191:96, saturated to 12
-bits. At 4 taps a packet covers reference samples 4 to 451. ``N_BEATS`` for
+bits. At 3 taps a packet covers reference samples 4 to 467. ``N_BEATS`` for
 other values of ``TAPS`` is given in *Icterine-SOA specification*, section
 Parameters.
 
@@ -264,14 +264,18 @@ written through a request and acknowledge handshake into clk_qtr, and
 states of a family access depends on the phase of the two clocks and on the
 regression engine's use of ``TBL``. The testbench must not rely on it.
 ``apb_pslverr`` is high only for a family access that is refused because the
-family is in reset. A refused access has no effect and returns 0.
+family is in reset, or has left it so recently that the register block has
+not yet seen the release (see First access after each reset). A refused access
+has no effect and returns 0.
 
 Register map
 ~~~~~~~~~~~~
 
 Only the addresses listed below respond. Any other address, including one
 whose two low bits are not zero, reads 0, ignores writes and completes with
-``apb_pslverr`` low. Writes to a read-only register are ignored. Reset values
+``apb_pslverr`` low. A write to a read-only register is ignored and completes
+with ``apb_pslverr`` low. A write to a read-only family register still takes
+the handshake, and a write to ``TBL_LO`` does not read ``TBL``. Reset values
 are those after the reset of the register's domain (``presetn`` for pclk,
 ``rst_n`` for family).
 
@@ -290,7 +294,7 @@ are those after the reset of the register's domain (``presetn`` for pclk,
      - RO
      - pclk
      - 0x50A1_00TT
-     - identification, TT = ``TAPS`` (0x50A1_0004 at 4 taps)
+     - identification, TT = ``TAPS`` (0x50A1_0003 at 3 taps)
    * - 0x004
      - ``CTRL``
      - RW
@@ -337,7 +341,7 @@ are those after the reset of the register's domain (``presetn`` for pclk,
      - ``STAGE_LO``
      - RW
      - pclk
-     - none
+     - unknown until written
      - A write gives bits 31:0 of the next staging entry, held until
        ``STAGE_HI`` is written. A read returns bits 31:0 of staging entry
        ``STAGE_IDX``.
@@ -345,7 +349,7 @@ are those after the reset of the register's domain (``presetn`` for pclk,
      - ``STAGE_HI``
      - RW
      - pclk
-     - none
+     - unknown until written
      - A write gives bits 63:32 and writes the whole entry, with the held
        ``STAGE_LO``, into staging entry ``STAGE_IDX``. A read returns bits
        63:32 of staging entry ``STAGE_IDX``.
@@ -375,7 +379,8 @@ are those after the reset of the register's domain (``presetn`` for pclk,
      - RO
      - pclk
      - 0
-     - bits 63:32 latched by the last successful ``TBL_LO`` read
+     - bits 63:32 latched by the last successful ``TBL_LO`` read. Reset to 0
+       by ``presetn`` only.
    * - 0x040 + 8p
      - ``DELAY_p``
      - RO
@@ -741,7 +746,7 @@ appear in the module header in the order of this table.
      - in
      - 4
      - clk_half
-     - subband whose sums are read
+     - index of the sums read
    * - ``reg_cross_i``
      - out
      - 32
@@ -751,12 +756,13 @@ appear in the module header in the order of this table.
      - out
      - 32
      - clk_half
-     - imaginary part of the cross sum
+     - imaginary part of the cross sum of subband ``reg_idx``
    * - ``reg_power``
      - out
      - 32
      - clk_half
-     - reference power sum
+     - power sum. Index i (0 to 7) gives the reference power of subbands 2i
+       and 2i + 1, and index 8 + i the observation power of the same pair.
    * - ``aln_tdata``
      - out
      - 192
@@ -810,6 +816,11 @@ one clk_half cycle wide.
 
 - After ``seq_start`` the lane fetches its bank, correlates and raises
   ``seq_corr_ready``.
+- While it waits for the corrections, the lane reads bank words 1 to
+  ``N_BEATS`` (the reference samples 4 to 467 at 3 taps) over the crossbar, one
+  request per core cycle, and writes them two to an ``SB`` word from word 64
+  up. The packet then reads only the ``SB`` bank, and the lane makes no
+  crossbar request after the correction wait.
 - The engine serves one lane at a time, in the order in which the lanes raised
   ``seq_corr_ready`` (the lower lane first on a tie). It drives ``reg_idx``,
   which may change once per clk_qtr cycle. The lane's sums for index k are
@@ -817,6 +828,8 @@ one clk_half cycle wide.
   until ``reg_idx`` changes again.
 - The lane then receives 16 corrections, at most one per clk_qtr cycle, in any
   order of ``seq_corr_idx`` and each subband once. It holds them for this
-  capture and starts the synthesis once all 16 have arrived.
+  capture and starts the synthesis once all 16 have arrived and the reference
+  copy has ended. The engine sends the 16th correction 65 clk_qtr cycles after
+  it takes the job.
 - The lane raises ``seq_done`` with the last beat of its packet. The sequencer
   then frees the lane's bank and the lane.

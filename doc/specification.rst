@@ -14,9 +14,11 @@ aligned observation as one packet. Packets leave in the order in which their
 captures arrived.
 
 The block is built in ASAP7 with a 1.125 GHz main clock and is signed off at
-the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). It holds about
-242,000 placed cells and 19 SRAMs. The lane is hardened once and placed eight
-times.
+the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF). It holds 19
+SRAMs. The lane is hardened once and placed eight times. The requirements plan
+about 242,000 placed cells, but the first synthesis gives 99,657 cells for one
+lane. The eight lanes alone then hold about 797,000 cells, 3.3 times that
+figure (see Derivation of sizes and margins).
 
 Port widths, packet formats and the register map are given in *Icterine-SOA
 interface*. The integer arithmetic of the datapath is defined by the reference
@@ -34,13 +36,16 @@ centres (An Efficient Frequency Domain Equalization Method for
 Channelizer-Based Software Defined Radios, Section III). The same engine runs
 the synthesis bank with the inverse FFT once the corrections are known.
 
-The correlator sums the product of reference and conjugate observation and the
-reference power per subband, over the windows that lie wholly inside the
-capture. The regression engine takes phase and magnitude of each subband sum
-by CORDIC, fits a line to the unwrapped phases against signed subband
-frequency, weighted by magnitude, and reads the delay from its slope. The gain
-is the summed correlation magnitude over the summed reference power, corrected
-for the decorrelation of the subbands at the fitted delay.
+The correlator sums, per subband, the product of reference and conjugate
+observation over the windows that lie wholly inside the capture. Over the same
+windows it sums the reference power and the observation power of each pair of
+neighbouring subbands. The regression engine takes phase and magnitude of each
+cross sum by CORDIC, fits a line to the unwrapped phases of the subbands whose
+signed frequency f has ``|f|`` of at most 5, weighted by magnitude, and reads
+the delay from its slope. The gain is the square root of the observation power
+over the reference power, each totalled over all subbands. It keeps no loss
+from the decorrelation of the subbands at large delays and needs no correction
+table.
 
 The whole-sample part of the delay (``D_int``, -4 to +4) is not put into the
 corrections. A delay of 4 samples turns the corrections of neighbouring
@@ -59,9 +64,12 @@ observation samples inside the completely reconstructed range for any
 Parameters
 ~~~~~~~~~~
 
-``TAPS`` sets the taps per polyphase path on ``icterine_soa``, ``soa_lane``
-and all modules that depend on it. It is planned at 4 and accepted from 3 to
-6. The figures in this document are for 4 unless a table says otherwise.
+``TAPS`` sets the taps per polyphase path. It is accepted from 3 to 6 and is
+set to 3 in the package ``soa_config_pkg``, the value whose lane size lies
+nearest the planned one (run record *TAPS sizing at first synthesis*). The
+lanes take it from the package, and ``icterine_soa`` stops elaboration when its
+own parameter differs. The figures in this document are for 3 taps unless a
+table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +150,12 @@ the eight lanes ``u_lane0`` to ``u_lane7``.
        a register behind each bank and a 10:1 mux and register for each lane
    * - ``soa_regression``
      - clk_qtr
-     - CORDIC phase and magnitude, weighted least-squares fit, gain,
-       corrections by CORDIC rotation, ``TBL`` writes, hold mode and the
-       staging copy
+     - phase and magnitude, weighted least-squares fit, gain, corrections,
+       ``TBL`` writes, hold mode and the staging copy. One CORDIC serves both
+       vectoring and rotation, the fit products are formed one at a time, and
+       two dividers of 2 bits per cycle and one square root give the fit and
+       the gain. A job takes 65 clk_qtr cycles (260 core cycles) from
+       ``job_valid`` to the 16th correction.
    * - ``soa_out_arbiter``
      - clk_half
      - grants one lane for a whole packet in capture arrival order, holds a
@@ -161,7 +172,9 @@ the eight lanes ``u_lane0`` to ``u_lane7``.
      - wrappers of the clock gate, the two-flop synchroniser and the clock mux
 
 The lane (``soa_lane``) contains the units below. The analysis and the
-synthesis do not run at the same time and share the engine's multipliers.
+synthesis do not run at the same time and share the engine's multipliers. For
+the same reason the correlator and the corrector share one set of eight 16x16
+multipliers.
 
 .. list-table::
    :header-rows: 1
@@ -182,21 +195,26 @@ synthesis do not run at the same time and share the engine's multipliers.
        products per cycle and is bound by the fetch. Synthesis runs eight per
        cycle with the inverse FFT
    * - correlator
-     - clk_half
-     - per subband, the sum of reference times conjugate observation and the
-       reference power, over windows ``MFULL`` to 63
+     - clk_core
+     - one subband per core cycle over windows ``MFULL`` to 63. It sums, per
+       subband, reference times conjugate observation and, per pair of
+       subbands, the reference power and the observation power. The sums are
+       read out on clk_half.
    * - subband port
      - clk_half
-     - writes and reads the lane's ``SB`` bank at the top
+     - writes and reads the lane's ``SB`` bank at the top. During the wait
+       for the corrections it copies the reference words of the packet from
+       the capture bank, read over the crossbar, into ``SB`` words 64 and up.
    * - corrector
-     - clk_half
+     - clk_half, clk_core
      - holds the 16 corrections received for the capture and multiplies the
        observation subbands before synthesis
    * - output stage
      - clk_half
      - writes the synthesized observation into the reference half of the
        ``SB`` bank, then sends the packet at one beat per clk_half cycle,
-       rereading the reference samples from the capture bank
+       reading both the synthesized observation and the staged reference
+       samples from the ``SB`` bank
    * - lane divider
      - clk_core
      - the lane's clk_half, restarted by the registered ``div_start``
@@ -232,7 +250,10 @@ the fakeram views (one typical Liberty, derated by 10%) are estimates.
        to a word. Stream s (0 reference, 1 observation), window m and subband
        k sit at word 128s + 2m + (k >> 3), bits 32 x (k & 7) + 31 to 32 x (k &
        7). Once correlation is done, the reference half holds the synthesized
-       observation, sample n in word n >> 3, slot n & 7.
+       observation, sample n in word n >> 3, slot n & 7 (words 0 to 58 at 3
+       taps), and the packet's reference samples 4 to 467, eight to a word,
+       in words 64 to 121 (64 + ``N_BEATS`` / 2 - 1) in the capture's 24-bit
+       sample format, bits 191:0.
    * - ``TBL`` (``u_tbl``)
      - ``fakeram7_128x64``
      - 1
@@ -272,13 +293,14 @@ it only in the register block's handshake and in two-flop synchronisers.
      - port ``clk_core``, north edge
      - 888.9 ps
      - 27 / 8 ps
-     - capture banks, crossbar, writer output, lane fetch and engine
+     - capture banks, crossbar, writer output, lane fetch, engine,
+       correlator and shared multipliers
    * - clk_half
      - divide-by-2 at the top and in each lane
      - 1,777.8 ps
      - 53.4 / 8 ps
-     - AXI ports, ``SB`` banks, output arbiter, lane correlator, corrector and
-       output stage
+     - AXI ports, ``SB`` banks, output arbiter, lane subband port,
+       corrector and output stage, readout of the correlation sums
    * - clk_qtr
      - divide-by-4 at the top only
      - 3,555.6 ps
@@ -415,7 +437,10 @@ port accepts a transfer while the logic behind it is in reset.
 
 While the family is in reset, an APB access to a family register or to ``TBL``
 completes at once with ``apb_pslverr`` high, and the pclk registers keep
-working. While ``presetn`` is low the register block ignores ``apb_psel`` and
+working. The register block sees the family's reset through a two-flop
+synchroniser on pclk, so an access in the first few pclk cycles after the
+family leaves reset can still complete with ``apb_pslverr`` high and no
+effect. While ``presetn`` is low the register block ignores ``apb_psel`` and
 holds ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` low. The
 outcome of a reset that arrives in the middle of a transfer is given in
 *Icterine-SOA interface*, section Where requests meet.
@@ -459,48 +484,63 @@ Cycle budget
 
 A lane must finish a capture, from its assignment to its last packet beat, in
 at most 3,400 core cycles, so that eight lanes align one capture per 425 core
-cycles. The budget at 4 taps is below.
+cycles. Both limits are stated for the planned 4 taps, and the requirements let
+the cycles per capture scale with ``TAPS``. They are kept unscaled at 3 taps.
+The steps at 3 taps are estimated below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - step
+     - rule
      - core cycles
    * - assignment to first fetch
+     -
      - 16
-   * - analysis, 128 windows (reference and observation interleaved) x 16
+   * - analysis, 128 windows (reference and observation interleaved) of 12
        words
-     - 2,048
+     - 512 x TAPS
+     - 1,536
    * - engine and correlator drain
+     -
      - 40
-   * - regression, from the lane's sums to its 16th correction (60 clk_qtr
-       cycles)
-     - 240
-   * - synthesis, 64 blocks x 8 cycles, into the ``SB`` bank
-     - 512
-   * - packet, 112 beats at one per clk_half cycle
-     - 224
+   * - regression, from the lane's sums to its 16th correction (65 clk_qtr
+       cycles). The reference copy into ``SB`` runs in this wait.
+     -
+     - 260
+   * - synthesis, 64 blocks of 6 cycles, into the ``SB`` bank
+     - 128 x TAPS
+     - 384
+   * - packet, 116 beats at one per clk_half cycle
+     - 2 x ``N_BEATS``
+     - 232
    * - SRAM and port latency
+     -
      - 20
-   * - total
-     - 3,100
+   * - sum of the steps
+     -
+     - 2,488
 
-The total leaves 300 cycles (9%) against 3,400. Eight lanes then offer one
-capture per 387.5 cycles against the required 425. The other shared resources
-are faster than the lanes. The writer needs 256 core cycles to fill a bank at
-the full input rate of one beat per clk_half cycle, a packet holds the output
-port for 224 cycles and the regression engine serves a lane for 240 cycles.
-With captures arriving at full rate no lane therefore waits for the engine or
-for the output. A ``COMMIT`` copy into ``TBL`` can delay one correction load
-by at most 16 clk_qtr cycles (64 core cycles), which raises the worst lane to
-3,164 cycles. The limit holds while ``m_axis_aln_tready`` is high, and
-backpressure adds the cycles for which it is low.
+The lane testbench, whose stand-in for the engine gives the 16th correction
+240 core cycles after the sums are complete, measures 2,670 core cycles from ``seq_start`` to the last
+beat at 3 taps and 3,174 at 4 taps (run record *TAPS sizing at first
+synthesis*). With the engine's 260 cycles the lane needs about 2,690 cycles at
+3 taps, 21% below 3,400. Eight lanes then offer one capture per about 336
+cycles against the required 425.
 
-The analysis grows as 512 x ``TAPS`` cycles and the synthesis as 128 x
-``TAPS``. At 5 taps the same budget reaches about 3,730 cycles and at 6 about
-4,360. The 3,400-cycle limit and the 425-cycle interval are met only at 3 and
-4 taps.
+The other shared resources are faster than the lanes. The writer needs 256
+core cycles to fill a bank at the full input rate of one beat per clk_half
+cycle, a packet holds the output port for 232 cycles and the regression engine
+serves a lane for 260 cycles. In a burst at the full input rate a lane
+reaches the engine every 256 cycles, so the eighth lane of a burst waits at
+most 7 x 4 = 28 cycles for it. A ``COMMIT`` copy into ``TBL`` can delay one
+correction load by at most 16 clk_qtr cycles (64 core cycles). The limit holds
+while ``m_axis_aln_tready`` is high, and backpressure adds the cycles for which
+it is low.
+
+The lane testbench gives 3,678 cycles at 5 taps and 4,180 at 6, so the
+3,400-cycle limit is met unscaled only at 3 and 4 taps.
 
 Floorplan
 ---------
@@ -575,9 +615,10 @@ taken at 3.0 mW for each 256x256, 2.0 mW for each 256x128 and 0.8 mW for the
 Derivation of sizes and margins
 -------------------------------
 
-The lane's cell area and the die outline below are planning estimates. They
-are replaced by the figures measured in the first synthesis, and the floorplan
-is derived again from them.
+The lane's cell area below is that of the first synthesis (Yosys at the slow
+corner, run record *TAPS sizing at first synthesis*). The lane and die outlines
+are derived from it and are not placed figures. They remain estimates until
+placement.
 
 Lane area
 ~~~~~~~~~
@@ -586,45 +627,40 @@ Lane area
    :header-rows: 1
    :widths: 60 20 20
 
-   * - item (estimate)
-     - count
+   * - item (first synthesis, 3 taps)
+     - cells
      - um2
-   * - registers with scan, about 0.36 um2 each
-     - 5,900
-     - 2,150
-   * - 16x16 multipliers, about 70 um2 each
-     - 36
-     - 2,520
-   * - FFT adders, accumulators, muxes and control
-     -
-     - 630
-   * - lane cell area
-     -
-     - 5,300
+   * - lane, buffers included
+     - 99,657
+     - 13,358
    * - lane area at 62% utilisation
      -
-     - 8,550
+     - about 21,500
 
 The utilisation of 62% is a requirement, set by the aligner's share of the die
-cost. The lane width is set to 85 um so that four lanes and three channels
-span the spine. The lane height is then 8,550 / 85 = 101 um, which is 373 rows
-of 0.27 um.
+cost. The lane is taken as about 147 by 147 um, which is 544 rows of 0.27 um.
+The lane is about 3.6 times the plan's 28,000 cells. Most of it is in its 32
+Booth multipliers and about 16,000 flip-flops, and ``TAPS`` moves it by about
+9,400 cells a step.
 
 Die
 ~~~
 
-The die width is four lanes and three channels, 4 x 85 + 3 x 10 = 370 um. The
+The die width is four lanes and three channels, 4 x 147 + 3 x 10 = 618 um. The
 spine holds two SRAM rows of 84 um (the height of both large macros), a logic
 band of 40 um and four gaps of 2 um, 216 um in all. The die height is then 2 x
-101 + 216 = 418 um, and the outline is about 370 by 420 um. The logic band
-holds the top's logic (estimate 18,000 cells, about 3,600 um2), at about 25%
-density. The rest of the band is routing for the crossbar's 960 bank data
+147 + 216 = 510 um, and the outline is about 620 by 510 um, derived from the
+first synthesis. The logic band of about 618 x 40 um (24,700 um2) holds the
+top's logic. Its largest unit, the regression engine, has about 19,800 cells,
+some 2,700 um2 at the lane's 0.134 um2 a cell. Taken with the plan's 18,000
+cells for the rest of the top, the band's logic is about 5,100 um2, about 21%
+of the band. The rest of the band is routing for the crossbar's 960 bank data
 bits, whose long runs use M6 over the SRAM rows.
 
 Each SRAM row must fit in the die width with its pin channels. The north row
-holds 4 x 33.25 + 5 x 16.72 = 216.6 um of macros, which leaves 153 um for five
-pin channels (about 30 um each). The south row also holds ``TBL`` (16.72 um)
-and keeps the same channel positions, with each ``SB`` over its lane.
+holds 4 x 33.25 + 5 x 16.72 = 216.6 um of macros, which leaves about 400 um for
+five pin channels (about 80 um each). The south row also holds ``TBL`` (16.72
+um) and keeps the same channel positions, with each ``SB`` over its lane.
 
 Pin channels
 ~~~~~~~~~~~~
@@ -657,7 +693,7 @@ expected, and five per input if that early clock is not achieved.
      - 3.2 um
      - 5.4 um
 
-The channels of about 30 um that the lane pitch gives are far wider than
+The channels of about 80 um that the lane pitch gives are far wider than
 either figure. Hold repair cannot run out of room at the pins, and the spare
 width takes the crossbar's bank address muxes. The same count over all 19
 macros gives about 3,300 hold buffers with the early clock and about 16,000
@@ -667,8 +703,9 @@ Lane pins
 ~~~~~~~~~
 
 A lane has 1,008 signal pins, all on its spine-facing edge. On vertical layers
-with one pin on every second track, the 85 um edge offers about 885 places on
-M5 and 1,180 on M3, of which the pins use about half. The ``sb_*`` pins sit
+with one pin on every second track, the 147 um edge offers about 1,530 places
+on M5 and 2,040 on M3. The pins use about two thirds of the M5 places or
+half of the M3 places. The ``sb_*`` pins sit
 over the lane's ``SB`` bank.
 
 Clock insertion and skew
@@ -780,11 +817,12 @@ Targets
      - limit
      - measured by
    * - interval between aligned packets, sustained run
-     - 425 core cycles
+     - 425 core cycles (stated for 4 taps, scales with ``TAPS``, kept at 3)
      - ``FIGURE capture_interval_cycles`` of the bench run ``workload``
    * - lane cycles from ``seq_start`` to the last beat
-     - 3,400 core cycles
-     - ``FIGURE lane_capture_cycles`` of the runs ``workload`` and ``burst``
+     - 3,400 core cycles (stated for 4 taps, scales with ``TAPS``, kept at 3)
+     - the lane testbench, and ``FIGURE lane_capture_cycles`` of the runs
+       ``workload`` and ``burst``, which bounds it from above
    * - delay error on the reference model's channels
      - 62.5 thousandths of a sample (1/16)
      - ``FIGURE delay_error_msamples`` of the run ``accuracy``
@@ -814,9 +852,47 @@ Targets
 The reference model's channels span delays of -4 to +4 samples in steps of
 half a sample, gains of -6 to +6 dB, any carrier phase and an SNR of 40 dB.
 
+The bench figures measured so far are below (``signoff run
+signoff/icterine_soa.toml --only lock,design,bench`` on commit f68535d, 3
+taps). The workload run offers one capture per 400 core cycles, and the
+measured interval equals that rate.
+``lane_capture_cycles`` in the top testbench counts from a capture's last
+input beat to its packet's last beat. It includes the wait for a lane and for
+``seq_start``, so it bounds the lane's own count from above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - run
+     - limit
+     - measured
+   * - ``capture_interval_cycles``
+     - ``workload``
+     - 425
+     - 400
+   * - ``lane_capture_cycles``
+     - ``workload``
+     - 3,400
+     - 2,716
+   * - ``delay_error_msamples``
+     - ``accuracy``
+     - 62.5
+     - 13
+   * - ``gain_error_mdb``
+     - ``accuracy``
+     - 100
+     - 20
+
+The clock, IR, utilisation, channel and SLVT targets are measured on the
+placed and routed design and have no figure in this document yet.
+
 The testbench runs are listed below. Each run checks the aligned packets bit
 for bit against the reference model, where it sends captures, and stops with a
-failure on any protocol error.
+failure on any protocol error. All ten runs pass with ``signoff run
+signoff/icterine_soa.toml --only lock,design,bench`` on commit f68535d at 3
+taps.
 
 .. list-table::
    :header-rows: 1
