@@ -1,0 +1,14 @@
+# floorplan and routing targets of each level, read by the flow and by scripts/check_floorplan.tcl
+set levels {
+  soa_lane {
+    utilization 0.62
+    max_layer M5
+    supply_layer M5
+    pin_edge bottom
+  }
+  icterine_soa {
+    max_layer M7
+    supply_layer M9
+    lane_channel 10.0
+  }
+}

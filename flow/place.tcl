@@ -1,0 +1,73 @@
+source flow/setup.tcl
+source flow/scan.tcl
+source flow/report.tcl
+
+read_db $build_dir/pdn.odb
+design_ready
+read_sdc constraints/$level.func.sdc
+
+# repair cell set
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# scan and clock gates
+set plain [llength [lsearch -all -regexp [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] {^DFFHQ}]]
+if {$plain} { error "place: $plain flops without scan" }
+set gates [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
+puts "place: [llength [scan_flops]] scan flops, $gates clock gates"
+
+# global placement
+set density [expr {$level eq "soa_lane" ? 0.72 : 0.65}]
+global_placement -density $density
+
+# scan chains
+if {$level eq "soa_lane"} {
+  scan_stitch {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}
+} else {
+  scan_stitch {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]} [flops_of_port_clock pclk]
+  scan_lane_outputs
+}
+
+# port buffers
+# buffer_ports leaves out inputs under case analysis, and insert_buffer crashes on them, so test_mode and
+# scan_en get theirs from odb, placed at the pin.
+proc input_buffer {port master} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set core [$block getCoreArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach port {test_mode scan_en} {
+  input_buffer $port BUFx4_ASAP7_75t_L
+}
+
+# repair
+estimate_parasitics -placement
+repair_design
+# Setup repair is bounded here: on the first netlists it ran for tens of minutes without a first pass,
+# against misses that only the RTL's pipelining can remove.
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 4 -skip_last_gasp
+estimate_parasitics -placement
+
+# legal placement
+# Repair buffers on the long nets from the north pins land over the lanes, far from any row.
+detailed_placement -max_displacement {4000 2000}
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+timing_report place
+stage_done place
