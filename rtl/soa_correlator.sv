@@ -295,11 +295,15 @@ module soa_correlator #(
   end
 
   // regression read port
+  // The sums are taken only once corr_done is up, because the accumulators change on
+  // every core edge before that, clk_half edges included.
   always_ff @(posedge clk_half) begin
-    idx_q       <= reg_idx;
-    reg_cross_i <= read_cross_i;
-    reg_cross_q <= read_cross_q;
-    reg_power   <= idx_q[3] ? read_obs : read_ref;
+    idx_q <= reg_idx;
+    if (corr_done) begin
+      reg_cross_i <= read_cross_i;
+      reg_cross_q <= read_cross_q;
+      reg_power   <= idx_q[3] ? read_obs : read_ref;
+    end
   end
 
 endmodule

@@ -140,9 +140,12 @@ module soa_synth_window #(
   always_ff @(posedge clk) begin
     sample_re <= sum_re[0];
     sample_im <= sum_im[0];
-    if (sample_valid) begin
-      out_data[32*lane +: 16] <= saturate(sample_re);
-      out_data[32*lane+16 +: 16] <= saturate(sample_im);
+    // fixed slices per lane, because Yosys narrows the shift of a variable part-select write
+    for (int l = 0; l < HOP; l++) begin
+      if (sample_valid && (lane == 3'(l))) begin
+        out_data[32*l +: 16] <= saturate(sample_re);
+        out_data[32*l+16 +: 16] <= saturate(sample_im);
+      end
     end
   end
 

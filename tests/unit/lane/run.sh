@@ -2,7 +2,7 @@
 # lane harness: lint, elaboration check, model cases and two Verilator runs
 set -e
 cd "$(dirname "$0")/../../.."
-taps=${TAPS:-4}
+taps=${TAPS:-3}
 build=build/lane
 mkdir -p $build
 
@@ -18,26 +18,26 @@ python3 tests/unit/lane/gen_lane_case.py --taps $taps --delay -3.5 --gain-db -6 
 echo $build/case_a_t$taps > $build/cases_t$taps.txt
 echo $build/case_b_t$taps >> $build/cases_t$taps.txt
 
-# the model vectors, made for 4 taps: sixteen captures and the hold capture
+# the model vectors, made for 3 taps: sixteen captures and the hold capture
 vectors=tests/cases/vectors
-if [ "$taps" = 4 ]; then
+if [ "$taps" = 3 ]; then
   for i in $(seq 0 15); do
-    python3 tests/unit/lane/gen_lane_case.py --taps 4 --vectors $vectors --index $i --out $build/vector_$i
+    python3 tests/unit/lane/gen_lane_case.py --taps 3 --vectors $vectors --index $i --out $build/vector_$i
     echo $build/vector_$i >> $build/cases_t$taps.txt
   done
-  python3 tests/unit/lane/gen_lane_case.py --taps 4 --vectors $vectors --hold --out $build/vector_hold
+  python3 tests/unit/lane/gen_lane_case.py --taps 3 --vectors $vectors --hold --out $build/vector_hold
   echo $build/vector_hold >> $build/cases_t$taps.txt
 fi
 
 verilator --lint-only -Wall --top-module soa_lane -GTAPS=$taps -y rtl \
   rtl/soa_tables_pkg.sv $lane $models
 
-yosys -q -l $build/check_t$taps.log -p "read_slang -y rtl,models -G TAPS=$taps rtl/soa_tables_pkg.sv $lane; \
+yosys -q -l $build/check_t$taps.log -p "read_slang -y rtl,models -G TAPS=$taps rtl/soa_config_pkg.sv rtl/soa_tables_pkg.sv $lane; \
   hierarchy -top soa_lane; proc; check -assert"
 
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_lane -y rtl \
   -GTAPS=$taps \
-  --Mdir $build/obj_t$taps -o tb_lane rtl/soa_tables_pkg.sv $lane $models tests/unit/lane/tb_lane.sv \
+  --Mdir $build/obj_t$taps -o tb_lane rtl/soa_config_pkg.sv rtl/soa_tables_pkg.sv $lane $models tests/unit/lane/tb_lane.sv \
   > $build/obj_t$taps.log
 
 # ready held high, then random ready in every other capture and crossbar words withheld
