@@ -57,6 +57,7 @@ define openroad_stage
 	cd $(PROJECT_ROOT) && LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) \
 	/usr/bin/time -f "$(2) %e s" -o $(BUILD)/$(1)/$(2).time \
 	$(OPENROAD) -log $(BUILD)/$(1)/$(2).log flow/$(3)
+	! grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(BUILD)/$(1)/$(2).log
 	klayout -zz -rd def_file=$(BUILD)/$(1)/$(2).def -rd png=$(BUILD)/$(1)/$(2).png \
 	-rd lefs=$(call picture_lefs,$(1)) -r flow/picture.py
 endef
@@ -83,7 +84,7 @@ lane-place: $(LANE)/place.odb
 $(LANE)/views.stamp: $(LANE)/place.odb flow/views.tcl constraints/soa_lane.view.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(LANE)/soa_lane.lef: $(LANE)/views.stamp
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  cd $(PROJECT_ROOT) && LEVEL=soa_lane CORNER=$$corner BUILD_DIR=$(LANE) \
 	  $(OPENROAD) -log $(LANE)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
@@ -143,3 +144,26 @@ clean-flow:
 	rm -rf $(BUILD)/soa_lane $(BUILD)/icterine_soa
 
 FORCE:
+
+# continuous integration
+# Each sign-off run gets its own folder, because a run empties its folder first.
+SIGNOFF_OUT := build/signoff
+.PHONY: ci ci-model ci-function ci-fourstate ci-flow ci-early
+
+ci: ci-model ci-function ci-fourstate ci-flow ci-early
+
+ci-model:
+	python3 model/test_model.py
+
+ci-function:
+	signoff run signoff/soa_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_lane_function
+	signoff run signoff/icterine_soa.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
+
+ci-fourstate:
+	tests/fourstate/run.sh
+
+ci-flow: lane-place lane-check lane-check-bad
+
+ci-early: lane-place lane-views top-synth
+	signoff run signoff/soa_lane.toml --early $(LANE)/place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_lane_early
+	signoff run signoff/icterine_soa.toml --early $(TOP)/synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_early

@@ -108,8 +108,7 @@
   "flow": {
     "config": "flow/icterine_soa.mk",
     "sdc": [
-      "constraints/icterine_soa.func.sdc",
-      "constraints/icterine_soa.shift.sdc"
+      "constraints/icterine_soa.func.sdc"
     ]
   },
   "goal": {

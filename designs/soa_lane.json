@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/soa_lane.mk",
     "sdc": [
-      "constraints/soa_lane.func.sdc",
-      "constraints/soa_lane.shift.sdc"
+      "constraints/soa_lane.func.sdc"
     ]
   },
   "goal": {

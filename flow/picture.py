@@ -1,4 +1,4 @@
-# layout picture of a stage: klayout -zz -rd def_file=X.def -rd png=X.png -rd lefs=A.lef,B.lef -r flow/picture.py
+# layout picture of a stage: klayout -zz -rd def_file=X.def -rd png=X.png -rd lefs=A.lef,B.lef [-rd size=N] -r flow/picture.py
 import pya
 
 platform = "/opt/orfs/flow/platforms/asap7/lef/"
@@ -14,4 +14,5 @@ view.set_config("background-color", "#ffffff")
 view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1600, 1600)
+pixels = int(globals().get("size", "1600"))
+view.save_image(png, pixels, pixels)

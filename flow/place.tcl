@@ -55,8 +55,14 @@ foreach port {test_mode scan_en} {
 }
 
 # repair
+# Repair buffers on the long nets from the north pins first land over the lanes, so an incremental
+# global placement spreads them into rows before legalization.
 estimate_parasitics -placement
 repair_design
+if {$level eq "icterine_soa"} {
+  global_placement -incremental -density $density
+  estimate_parasitics -placement
+}
 # Setup repair is bounded here: on the first netlists it ran for tens of minutes without a first pass,
 # against misses that only the RTL's pipelining can remove.
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 4 -skip_last_gasp
@@ -67,6 +73,11 @@ estimate_parasitics -placement
 detailed_placement -max_displacement {4000 2000}
 optimize_mirroring
 check_placement -verbose
+
+# supplies
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} { error "place: supply net $net is not connected" }
+}
 
 estimate_parasitics -placement
 timing_report place

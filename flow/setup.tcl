@@ -17,7 +17,8 @@ foreach vt $vts {
 # A timing view is written with its own corner alone, because with several loaded the fast view gets the
 # slow clock-to-output.
 set corners {slow SS fast FF}
-if {[info exists ::env(CORNER)]} { set corners [list $::env(CORNER) [dict get $corners $::env(CORNER)]] }
+set kit_corners {slow SS typical TT fast FF}
+if {[info exists ::env(CORNER)]} { set corners [list $::env(CORNER) [dict get $kit_corners $::env(CORNER)]] }
 define_corners {*}[dict keys $corners]
 foreach {corner tag} $corners {
   foreach vt $vts {

@@ -28,9 +28,15 @@ model = ["models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "soa_lane"
-lef = "build/flow/soa_lane/views/soa_lane.lef"
+lef = "build/flow/soa_lane/soa_lane.lef"
 gds = "build/flow/soa_lane/final.gds"
-lib = { slow = "build/flow/soa_lane/views/soa_lane_slow.lib", fast = "build/flow/soa_lane/views/soa_lane_fast.lib" }
+lib = { slow = "build/flow/soa_lane/soa_lane_slow.lib", typical = "build/flow/soa_lane/soa_lane_typical.lib", fast = "build/flow/soa_lane/soa_lane_fast.lib" }
+
+# div_start comes from the chip's clock controller on clk_core; the block owns 60% of the period
+[[timing.port]]
+name = "div_start"
+modes = ["func"]
+input_ns = [0.0, 0.3556]
 
 [[inserted]]
 hold = { scan_en = 0 }

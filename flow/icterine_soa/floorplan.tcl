@@ -23,6 +23,9 @@ proc master_size {name} {
 set margin 2.16
 set channel 10.0
 set gap 12.96
+# The north-edge ports need their port buffers close to the pins, so a band of rows runs along the
+# north edge above the lane row.
+set pin_band 6.48
 lassign [master_size soa_lane] lane_width lane_height
 lassign [master_size fakeram7_256x256] sb_width ram_height
 lassign [master_size fakeram_256x128] cb_width cb_height
@@ -38,7 +41,7 @@ set row_macros [expr {4 * $sb_width + 5 * $cb_width}]
 set spine_free [expr {2 * ($core_width - $row_macros) * $ram_height - $tbl_width * $tbl_height}]
 set band [expr {max(30.0, ($cell_area / 0.55 - $spine_free) / $core_width)}]
 set band [expr {ceil($band / 0.27) * 0.27}]
-set core_height [expr {2 * $lane_height + 2 * $gap + 2 * $ram_height + $band}]
+set core_height [expr {2 * $lane_height + 2 * $gap + 2 * $ram_height + $band + $pin_band}]
 set core_height [expr {ceil($core_height / 0.27) * 0.27}]
 set core_width [expr {ceil($core_width / 0.054) * 0.054}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -54,7 +57,8 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # Lanes 0 to 3 are the north row in R0 and lanes 4 to 7 the south row in MX, so every lane's pin edge
 # faces the spine.
 set core [$block getCoreArea]
-set north_lane_y [expr {[um [$core yMax]] - $lane_height}]
+set north_lane_y [expr {[um [$core yMax]] - $pin_band - $lane_height}]
+set north_lane_y [expr {floor($north_lane_y / 0.27) * 0.27}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set column [expr {$lane % 4}]
   set x [expr {$margin + $column * ($lane_width + $channel)}]
