@@ -32,10 +32,13 @@ module soa_corrector (
 );
 
   import soa_tables_pkg::CORR_FRAC;
+  import soa_tables_pkg::DINT_MAX;
 
   logic               valid_q;
   logic [3:0]         idx_q;
   logic [35:0]        data_q;
+  logic signed [3:0]  shift_entry;
+  logic signed [3:0]  shift_clamped;
   logic [4:0]         received;
   logic [31:0]        coef [0:15];
 
@@ -100,9 +103,22 @@ module soa_corrector (
     assign coef[k] = entry;
   end
 
+  // an entry written by software may hold any 4-bit shift, and the pairing reaches only DINT_MAX
+  assign shift_entry = data_q[35:32];
+
+  always_comb begin
+    shift_clamped = shift_entry;
+    if (shift_entry > 4'(DINT_MAX)) begin
+      shift_clamped = 4'(DINT_MAX);
+    end
+    if (shift_entry < -4'(DINT_MAX)) begin
+      shift_clamped = -4'(DINT_MAX);
+    end
+  end
+
   always_ff @(posedge clk_half) begin
     if (valid_q && (idx_q == 4'd0)) begin
-      d_int <= data_q[35:32];
+      d_int <= shift_clamped;
     end
   end
 
