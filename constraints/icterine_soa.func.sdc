@@ -61,10 +61,19 @@ set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports div_star
 set_input_delay {*}$outside -min 0 [get_ports div_start]
 
 # scan ports, idle in functional mode
-set_input_delay {*}$outside -max [expr {0.6 * $core_period}] [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay {*}$outside -max [expr {0.6 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Chain 16 holds the register block's pclk flops, so its ports are timed against pclk; the lanes' chains
+# and chain 17 hold family flops and are timed against clk_core.
+set family_scan_in [get_ports {test_mode scan_en}]
+set family_scan_out {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  if {$chain == 16} continue
+  lappend family_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend family_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max [expr {0.6 * $core_period}] $family_scan_in
+set_input_delay {*}$outside -min 0 $family_scan_in
+set_output_delay {*}$outside -max [expr {0.6 * $core_period}] $family_scan_out
+set_output_delay {*}$outside -min 0 $family_scan_out
 
 # APB
 set outside [at_mean_arrival pclk]
@@ -74,6 +83,10 @@ set_input_delay {*}$outside -max 4000 $apb_inputs
 set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 4000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[16]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[16]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[16]}]
 
 # resets
 set_input_delay -clock clk_core 0 [get_ports rst_n]

@@ -104,13 +104,26 @@ place_macro -macro_name u_tbl/u_ram -location [list $tbl_x [expr {$south_ram_y +
 cut_rows -halo_width_x 1.08 -halo_width_y 0.54
 
 # lane channels
-# The channels between lanes carry only wires.
-for {set column 0} {$column < 3} {incr column} {
-  set x [expr {$margin + ($column + 1) * $lane_width + $column * $channel}]
-  foreach y [list $margin $north_lane_y] {
-    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] \
-      [ord::microns_to_dbu [expr {$x + $channel}]] [ord::microns_to_dbu [expr {$y + $lane_height}]]]
+# The channels between lanes carry only wires, so their row segments are removed before the taps go in.
+set channel_rows {}
+set lane_rows [list [list $margin [expr {$margin + $lane_height}]] [list $north_lane_y [expr {$north_lane_y + $lane_height}]]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y [um [$box yMin]]
+  set row_x [um [$box xMin]]
+  foreach span $lane_rows {
+    lassign $span bottom top
+    if {$row_y < $bottom || $row_y >= $top} continue
+    for {set column 0} {$column < 3} {incr column} {
+      set x [expr {$margin + ($column + 1) * $lane_width + $column * $channel}]
+      if {$row_x >= $x - 0.01 && [um [$box xMax]] <= $x + $channel + 0.01} {
+        lappend channel_rows $row
+      }
+    }
   }
+}
+foreach row [lsort -unique $channel_rows] {
+  odb::dbRow_destroy $row
 }
 
 # taps
