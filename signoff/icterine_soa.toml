@@ -38,6 +38,20 @@ name = "div_start"
 modes = ["func"]
 input_ns = [0.0, 0.3556]
 
+# scan ports in functional mode: idle, timed against their chain's clock with 60% of clk_core outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+
+# every port in shift mode is timed against scan_clk with 60% of its period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
