@@ -1,0 +1,29 @@
+Mutants
+=======
+
+``signoff run signoff/icterine_soa.toml --only mutants -j 4`` on commit 0e7ccc3 drew 30 mutants over all
+modules and 20 in control logic. The bench caught 27 of 30 (bar 26) and 15 of 20 (bar 14), so the check
+passed, in 687 s. The eight survivors are open. Each needs a better test, and none was answered by a change
+to the design.
+
+====== ======== ============================================================ ============================================
+number draw     mutant                                                       why no run catches it
+====== ======== ============================================================ ============================================
+2      all      soa_synth_window.sv:56, negative saturation of an output     no capture drives a synthesized sample to
+                word stuck off                                               -32,768; a full-scale capture would
+6      all      soa_booth_mult.sv:25, a Booth digit decode stuck at 1 in     the multiplier operand is a prototype
+                lane 2 of the coefficient multiplier                         coefficient, and no coefficient of that lane
+                                                                             may hold the digit; not yet proved
+9      all      soa_sequencer.sv:194, regression age order term stuck at 1   two lanes never raise seq_corr_ready in the
+                                                                             same clk_qtr cycle in any run
+95     control  soa_lane_collect.sv:40, collect condition stuck at 0         not analysed yet
+96     control  soa_corrector.sv:176, word index bit stuck at 1              not analysed yet; the corrector's replay
+                                                                             path may be the only user
+98     control  soa_corrector.sv:137, replay stuck at 1                      replay runs only when the engine stalls,
+                                                                             and the engine never stalls
+101    control  soa_correlator.sv:247, band 7 accumulator gate enable         not analysed yet
+                inverted
+102    control  soa_sequencer.sv:193, ready_rise[5] stuck at 1               as number 9
+====== ======== ============================================================ ============================================
+
+The lane's own draw (``signoff run signoff/soa_lane.toml --only mutants``) is recorded below once it ends.
