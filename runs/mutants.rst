@@ -26,4 +26,29 @@ number draw     mutant                                                       why
 102    control  soa_sequencer.sv:193, ready_rise[5] stuck at 1               as number 9
 ====== ======== ============================================================ ============================================
 
-The lane's own draw (``signoff run signoff/soa_lane.toml --only mutants``) is recorded below once it ends.
+The lane's own draw (``signoff run signoff/soa_lane.toml --only lock,design,bench,mutants -j 3``, commit
+0e7ccc3, 821 s) caught 22 of 30 over all modules with 5 more proved equal, under the bar of 26, and 17 of
+20 in control logic. The check fails and stands in signoff/pending. Its survivors are open:
+
+====== ======== ============================================================ ============================================
+number draw     mutant                                                       why no run catches it
+====== ======== ============================================================ ============================================
+5      all      soa_engine.sv:68, fft_out_valid stuck at 1 in subband_fire   not analysed yet
+6      all      soa_fft16.sv:58, reset value of tag_inverse inverted         the tag is written before it is read after
+                                                                             every reset
+9      all      soa_lane_div.sv:16, start_q stuck at 0                       a lane divider that never restarts runs a
+                                                                             core cycle off the top's clk_half, which a
+                                                                             zero-delay simulation does not show; only
+                                                                             timing would
+10     all      soa_fft_feed.sv:65, fft_mark stuck at 0                      not analysed yet
+12     all      soa_lane_collect.sv:33, ref_done inverted                    not analysed yet
+24     all      soa_sb_port.sv:232, reset of out_count stuck off             the count returns to zero at the end of
+                                                                             every packet, so only a reset in mid-packet
+                                                                             with a different count shows it
+29     all      soa_fft16.sv:30, bit 0 of the saturated butterfly value      no capture saturates a butterfly
+34     all      soa_fft16.sv, a constant of the tag_valid memory inverted    not analysed yet
+95     control  soa_fetch.sv:117, reset value of xbar_req inverted           the top forwards requests only from a lane
+                                                                             that owns a bank
+101    control  soa_correlator.sv:247, band 7 gate enable stuck at 1          not analysed yet
+103    control  soa_out_stage.sv:107, hold_toggle inverted                   not analysed yet
+====== ======== ============================================================ ============================================
