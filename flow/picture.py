@@ -13,6 +13,16 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.load_layout(def_file, options, True)
 view.max_hier()
+
+# upper supply layers hidden on request, so that the cells and macros under the mesh show
+hidden = [name for name in globals().get("hide", "").split(",") if name]
+layer = view.begin_layers()
+while not layer.at_end():
+    props = layer.current()
+    if any(props.source_name == name or props.source_name.startswith(name + ".") for name in hidden):
+        props.visible = False
+        view.set_layer_properties(layer, props)
+    layer.next()
 view.zoom_fit()
 pixels = int(globals().get("size", "1600"))
 view.save_image(png, pixels, pixels)

@@ -40,11 +40,20 @@ The worst setup path runs from ``u_engine/u_mult/out_product`` into the overlap-
 ``u_engine/u_window``. Placement took 208 s and synthesis 283 s. Hold at the fast corner is 4.3 ps, under
 the 6 ps margin that the specification keeps for flat timing, which the clock tree stage must restore.
 
+Third placement
+---------------
+
+The RTL of commit 0e7ccc3, with the correlator's read registers and the synthesis window's output word
+rewritten, placed in a die of 141.80 x 169.83 um with clk_core at +9.7 ps and clk_half at +78.6 ps at the
+slow corner, and hold at +4.4 ps at the fast corner. The lane's views for the top were written from this
+placement at slow, typical and fast, each in a session of its own.
+
 =========== ======= ========= ========= ========== ========== =========== ========
 placement   stage   WNS core  WNS half  TNS (ns)   hold (ps)  overflow    area um2
 =========== ======= ========= ========= ========== ========== =========== ========
 first       place   -657.8    +6.8      -840.8     +4.2       not read    18,683
 second      place   +14.2     +60.4     0          +4.3       not read    14,451
+third       place   +9.7      +78.6     0          +4.4       not read    14,507
 =========== ======= ========= ========= ========== ========== =========== ========
 
 The area is the scan-swapped standard-cell area before repair. Global routing, clock trees and routing

@@ -31,11 +31,35 @@ between lanes, which also held placement blockages. Setup repair had stopped at 
 input delay against clk_core, so the path was timed between clk_core and pclk.
 
 The channels now lose their row segments before the taps go in, and the ports of scan chain 16 are timed
-against pclk. The third placement follows in this record's table once it ends.
+against pclk.
+
+Third placement
+---------------
+
+The third run (flow of commit 19cae23 on the netlist of f68535d, lane views of 0e7ccc3, 8 threads,
+1,100 s) placed the top in a die of 601.56 x 574.83 um. ``repair_design`` found 2,915 slew and 81
+capacitance violations and inserted 5,755 buffers in 2,630 nets, and the placement check passed::
+
+    clock      corner check    WNS (ps)     TNS (ps)    failing
+    clk_core   slow   setup      -616.8      -4099.0         18
+    clk_core   slow   hold         21.0          0.0          0
+    clk_half   slow   setup       281.0          0.0          0
+    clk_qtr    slow   setup       558.0          0.0          0
+    pclk       slow   setup      5029.8          0.0          0
+    clk_qtr    fast   hold         -9.1        -93.5         34
+
+All 18 failing clk_core endpoints are the scan inputs of the south lanes (``u_lane4`` to ``u_lane7``),
+reached from ``scan_in[8]`` to ``scan_in[15]`` on the north edge. Each of those nets runs unbuffered
+from its port buffer in the north pin band across the north lane row and the spine, about 105 fF with a
+slew of 2.3 ns at the lane pin, because no row lies under the lanes. The worst functional clk_core path has
++281 ps. The next run must put repeaters for the south lanes' scan nets in the spine, or place those scan
+ports where the spine meets the die edge. The fast-corner clk_qtr hold misses are left to hold repair
+after the clock tree.
 
 =========== ================ ========== ========== =========== ==========
 placement   stage reached    WNS (ps)   TNS (ns)   overflow    die (um)
 =========== ================ ========== ========== =========== ==========
 first       global place     -962       not read   14%         676.9 x 613.5
 second      detailed place   -1,016     -12.7      converged   676.9 x 620.2
+third       place            -616.8     -4.1       converged   601.6 x 574.8
 =========== ================ ========== ========== =========== ==========
