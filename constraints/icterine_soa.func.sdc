@@ -41,6 +41,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The lanes' timing views carry no slew limit on their pins, so without this limit the long nets from
+# the spine to the lane pins are left unbuffered.
+set_max_transition 320 [current_design]
 
 # capture input
 set outside [at_mean_arrival clk_half]
@@ -61,8 +64,10 @@ set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports div_star
 set_input_delay {*}$outside -min 0 [get_ports div_start]
 
 # scan ports, idle in functional mode
-# Chain 16 holds the register block's pclk flops, so its ports are timed against pclk; the lanes' chains
-# and chain 17 hold family flops and are timed against clk_core.
+# In functional mode the tester holds the scan ports still, so they get only the pad and board share of
+# 10% of the period; shift mode times them at scan_clk. Chain 16 holds the register block's pclk flops,
+# so its ports are timed against pclk; the lanes' chains and chain 17 hold family flops and are timed
+# against clk_core.
 set family_scan_in [get_ports {test_mode scan_en}]
 set family_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
@@ -70,9 +75,9 @@ for {set chain 0} {$chain < 18} {incr chain} {
   lappend family_scan_in [get_ports "scan_in\[$chain\]"]
   lappend family_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$outside -max [expr {0.6 * $core_period}] $family_scan_in
+set_input_delay {*}$outside -max [expr {0.1 * $core_period}] $family_scan_in
 set_input_delay {*}$outside -min 0 $family_scan_in
-set_output_delay {*}$outside -max [expr {0.6 * $core_period}] $family_scan_out
+set_output_delay {*}$outside -max [expr {0.1 * $core_period}] $family_scan_out
 set_output_delay {*}$outside -min 0 $family_scan_out
 
 # APB
@@ -83,9 +88,9 @@ set_input_delay {*}$outside -max 4000 $apb_inputs
 set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 4000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[16]}]
+set_input_delay {*}$outside -max 1000 [get_ports {scan_in[16]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out[16]}]
+set_output_delay {*}$outside -max 1000 [get_ports {scan_out[16]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[16]}]
 
 # resets

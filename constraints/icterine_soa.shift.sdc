@@ -27,6 +27,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The lanes' timing views carry no slew limit on their pins, so without this limit the long nets from
+# the spine to the lane pins are left unbuffered.
+set_max_transition 320 [current_design]
 
 # scan chains
 set outside [at_mean_arrival scan_clk]

@@ -54,6 +54,39 @@ foreach port {test_mode scan_en} {
   input_buffer $port BUFx4_ASAP7_75t_L
 }
 
+# spine repeaters
+# The scan nets of the south lanes run from the north pin band over the north lane row, where no row
+# can take a repair buffer, so each gets a repeater at the north edge of the spine above its lane pin.
+proc spine_repeater {iterm name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set split [odb::dbNet_create $block ${name}_spine]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_repeater]
+  $iterm disconnect
+  $iterm connect $split
+  if {[$iterm isOutputSignal]} {
+    [$buffer findITerm A] connect $split
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split
+  }
+  set spine_top [[[$block findInst u_lane0] getBBox] yMin]
+  set x [lindex [$iterm getAvgXY] 1]
+  $buffer setLocation $x [expr {$spine_top - [ord::microns_to_dbu 4.0]}]
+  $buffer setPlacementStatus PLACED
+}
+if {$level eq "icterine_soa"} {
+  for {set lane 4} {$lane < 8} {incr lane} {
+    foreach pin {scan_in scan_out} {
+      for {set chain 0} {$chain < 2} {incr chain} {
+        set iterm [[[ord::get_db_block] findInst u_lane$lane] findITerm "$pin\[$chain\]"]
+        spine_repeater $iterm u_lane${lane}_${pin}_$chain
+      }
+    }
+  }
+}
+
 # repair
 # Repair buffers on the long nets from the north pins first land over the lanes, so an incremental
 # global placement spreads them into rows before legalization.
@@ -75,6 +108,7 @@ optimize_mirroring
 check_placement -verbose
 
 # supplies
+global_connect
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} { error "place: supply net $net is not connected" }
 }

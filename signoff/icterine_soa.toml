@@ -38,12 +38,13 @@ name = "div_start"
 modes = ["func"]
 input_ns = [0.0, 0.3556]
 
-# scan ports in functional mode: idle, timed against their chain's clock with 60% of clk_core outside
+# scan ports in functional mode: held still by the tester, timed against their chain's clock with 10% of
+# the clk_core period outside
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5333]
-output_ns = [0.0, 0.5333]
+input_ns = [0.0, 0.0889]
+output_ns = [0.0, 0.0889]
 
 # every port in shift mode is timed against scan_clk with 60% of its period outside
 [[timing.port]]
