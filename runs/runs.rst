@@ -12,6 +12,7 @@ lane, f68535d       place           +14.2     0          +4.3                   
 lane, 0e7ccc3       place           +9.7      0          +4.4                            14,507
 top, 15:47 RTL      place (failed)  -962                             14%                 13,200
 top, 19cae23        place           -616.8    -4.1       -9.1                            9,665
+top, ad746c4        place           +34.6     0          -8.9                            9,665
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 WNS is the worst setup slack of any clock at SS, hold the worst at FF, both at placement with ideal clocks.

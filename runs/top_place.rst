@@ -56,10 +56,37 @@ slew of 2.3 ns at the lane pin, because no row lies under the lanes. The worst f
 ports where the spine meets the die edge. The fast-corner clk_qtr hold misses are left to hold repair
 after the clock tree.
 
+Fourth and fifth placements
+---------------------------
+
+The fourth run (commit ad746c4 without its SDC changes) put a BUFx12f repeater for each scan net of
+``u_lane4`` to ``u_lane7`` at the north edge of the spine, which took clk_core to -228.0 ps. The path
+then held 533 ps of external delay on ``scan_in[9]`` and about 460 ps of wire and buffers across the die.
+Retimed with a 10% budget on the scan ports, which the tester holds still in functional mode, the worst
+path became ``u_regression/reg_idx`` into the lanes at -127.1 ps. That net reached the eight lanes with a
+2.2 ns slew, because the lanes' views carry no slew limit, so repair had not buffered it.
+
+The fifth run (commit ad746c4: repeaters, 10% scan budgets and a 320 ps slew limit in the SDC, 8 threads,
+1,109 s) inserted 7,127 repair buffers in 2,924 nets and met setup at every clock::
+
+    clock      corner check    WNS (ps)     TNS (ps)    failing
+    clk_core   slow   setup        34.6          0.0          0
+    clk_half   slow   setup       281.0          0.0          0
+    clk_qtr    slow   setup       558.0          0.0          0
+    pclk       slow   setup      5001.6          0.0          0
+    clk_core   fast   hold          4.5          0.0          0
+    clk_qtr    fast   hold         -8.9       -108.2         36
+
+The worst clk_core path runs from the capture writer's data register through four repeaters along the
+spine into ``u_cb9``, 777 ps against 862. The clk_qtr hold misses at the fast corner, with ideal clocks,
+are left to hold repair after the clock tree.
+
 =========== ================ ========== ========== =========== ==========
 placement   stage reached    WNS (ps)   TNS (ns)   overflow    die (um)
 =========== ================ ========== ========== =========== ==========
 first       global place     -962       not read   14%         676.9 x 613.5
 second      detailed place   -1,016     -12.7      converged   676.9 x 620.2
 third       place            -616.8     -4.1       converged   601.6 x 574.8
+fourth      place            -228.0     -1.9       converged   601.6 x 574.8
+fifth       place            +34.6      0          converged   601.6 x 574.8
 =========== ================ ========== ========== =========== ==========
