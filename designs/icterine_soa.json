@@ -92,7 +92,9 @@
       "+test=malformed",
       "+test=hold",
       "+test=backtoback",
-      "+test=apb"
+      "+test=apb",
+      "+test=fullscale",
+      "+test=queue"
     ],
     "timescale": "1ns/1ps"
   },

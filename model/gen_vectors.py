@@ -24,6 +24,16 @@ HOLD_CHANNEL = (2.5, -2.0, 1.0)
 HOLD_PORT = 5
 HOLD_D_INT = 2
 
+# full-scale captures: a chirp held with corrections that line its subbands up, and a constant
+CHIRP_PORT = 6
+CHIRP_WINDOW = 8
+# delay, gain in dB, carrier phase of the captures with a strong tone in subband 7
+TONE_CHANNELS = [
+    (-1.5, 2.0, 0.7), (2.5, -3.0, 0.7), (0.75, 1.0, 0.7), (-3.25, 4.0, 0.7),
+    (3.5, -1.0, -2.0), (-0.25, 0.5, 2.5), (1.25, -4.0, -0.4), (-2.75, 3.0, 1.9),
+]
+TONE_AMPLITUDE = 1500.0
+
 
 def hold_entries():
     entries = []
@@ -48,6 +58,60 @@ def channel_set():
     hold = {"port": HOLD_PORT, "delay": delay, "gain_db": gain_db, "phase": phase,
             "beats": channel.make_capture(rng, delay, gain_db, phase)}
     return captures, hold
+
+
+def chirp_capture():
+    re_part, im_part = [], []
+    for n in range(soa_model.SAMPLES):
+        angle = math.pi * (n % soa_model.PATHS) ** 2 / soa_model.PATHS
+        re_part.append(2047 if math.cos(angle) >= 0 else -2048)
+        im_part.append(2047 if math.sin(angle) >= 0 else -2048)
+    return soa_model.pack_capture(re_part, im_part, re_part, im_part)
+
+
+def chirp_entries(beats, taps):
+    # every subband of one window is turned to the same phase at the largest gain, so the
+    # inverse transform adds them up and saturates in its last two stages
+    ref_re, ref_im, _, _ = soa_model.unpack_capture(beats)
+    x_re, x_im = soa_model.analysis_window(ref_re, ref_im, CHIRP_WINDOW, taps)
+    entries = []
+    for k in range(soa_model.PATHS):
+        turn = cmath.exp(-1j * (cmath.phase(complex(x_re[k], x_im[k])) + 1.25 * math.pi))
+        c_re = max(-32768, min(32767, int(round(32767 * turn.real))))
+        c_im = max(-32768, min(32767, int(round(32767 * turn.imag))))
+        entries.append(((c_im & 0xFFFF) << 16) | (c_re & 0xFFFF))
+    return entries
+
+
+def constant_capture():
+    value = [-2048] * soa_model.SAMPLES
+    return soa_model.pack_capture(value, value, value, value)
+
+
+def tone_capture(rng, delay, gain_db, phase):
+    spectrum, freq = channel.reference_source(rng)
+    clean = np.fft.ifft(spectrum)
+    scale = channel.REF_RMS * math.sqrt(2.0) / math.sqrt(np.mean(np.abs(clean) ** 2))
+    start = channel.PERIOD // 2
+    n = np.arange(soa_model.SAMPLES)
+    tone = 7.0 / soa_model.PATHS
+    ref = scale * clean[start:start + soa_model.SAMPLES] + TONE_AMPLITUDE * np.exp(2j * np.pi * tone * n)
+    gain = 10.0 ** (gain_db / 20.0)
+    obs = gain * np.exp(1j * phase) * (scale * channel.delayed(spectrum, freq, delay)[start:start + soa_model.SAMPLES]
+                                       + TONE_AMPLITUDE * np.exp(2j * np.pi * tone * (n - delay)))
+    ref_re, ref_im = channel.quantize(ref)
+    obs_re, obs_im = channel.quantize(obs)
+    return soa_model.pack_capture(ref_re, ref_im, obs_re, obs_im)
+
+
+def stress_set(taps):
+    rng = np.random.default_rng(SEED + 1)
+    chirp = chirp_capture()
+    entries = chirp_entries(chirp, taps)
+    captures = [(chirp, CHIRP_PORT, entries), (constant_capture(), 0, None)]
+    for index, (delay, gain_db, phase) in enumerate(TONE_CHANNELS):
+        captures.append((tone_capture(rng, delay, gain_db, phase), index % PORTS, None))
+    return captures, entries
 
 
 def hex_lines(values, digits):
@@ -115,6 +179,15 @@ def main():
 
     held = soa_model.run_capture(hold["beats"], taps, hold_entries=hold_entries())
 
+    stress, chirp_held = stress_set(taps)
+    stress_data, stress_tid, stress_packets, stress_status = [], [], [], []
+    for beats, port, applied in stress:
+        result = soa_model.run_capture(beats, taps, hold_entries=applied)
+        stress_data += beats
+        stress_tid.append(port)
+        stress_packets += result["packet"]
+        stress_status.append(result["status"])
+
     files = {
         "cap_data.hex": hex_lines(cap_data, 48),
         "cap_tid.hex": hex_lines(cap_tid, 1),
@@ -132,6 +205,11 @@ def main():
         "exp_sums.hex": hex_lines(sums, 24),
         "exp_sb_cap0.hex": hex_lines(sb, 64),
         "exp_syn_cap0.hex": hex_lines(syn, 64),
+        "stress_cap.hex": hex_lines(stress_data, 48),
+        "stress_tid.hex": hex_lines(stress_tid, 1),
+        "stress_entries.hex": hex_lines(chirp_held, 16),
+        "exp_stress_packet.hex": hex_lines(stress_packets, 48),
+        "exp_stress_status.hex": hex_lines(stress_status, 8),
     }
     for name, text in files.items():
         (out / name).write_text(text)
@@ -143,6 +221,12 @@ def main():
         "Reference: complex noise in 80% of the sample rate, 200 rms per component, 12-bit.",
         "Observation: gain and carrier phase applied to the reference delayed by FFT interpolation, plus white",
         "noise 40 dB below the signal.",
+        "",
+        "Ten stress captures follow in stress_cap.hex. Capture 0 is a chirp of period 16 at full scale on",
+        "port %d, aligned with the entries of stress_entries.hex, which the bench holds for that port, so the" % CHIRP_PORT,
+        "inverse transform and the synthesis saturate. Capture 1 is constant at -2048, so the synthesized",
+        "observation saturates with the engine's own corrections. Captures 2 to 9 add a tone of amplitude %d" % TONE_AMPLITUDE,
+        "at the centre of subband 7 to the noise, which makes subband 7 the largest of the correlator sums.",
         "",
         "Beyond the bench files, the model's intermediate results are given for debugging:",
         "exp_entries.hex   TBL entries of every capture (16 per capture, subband order)",
@@ -156,6 +240,10 @@ def main():
         readme.append("%7d  %4d  %5.1f  %7.1f  %5.2f" % (index, capture["port"], capture["delay"],
                                                        capture["gain_db"], capture["phase"]))
     readme.append("hold     %4d  %5.1f  %7.1f  %5.2f" % (hold["port"], hold["delay"], hold["gain_db"], hold["phase"]))
+    readme.append("")
+    readme.append("stress   port  delay  gain_dB  phase")
+    for index, (delay, gain_db, phase) in enumerate(TONE_CHANNELS):
+        readme.append("%7d  %4d  %5.2f  %7.1f  %5.2f" % (index + 2, index % PORTS, delay, gain_db, phase))
     (out / "README").write_text("\n".join(readme) + "\n")
 
 

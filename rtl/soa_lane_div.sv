@@ -27,11 +27,14 @@ module soa_lane_div (
 
   // divided clock and its data copy
   // half_phase is high in the core cycle that follows a clk_half edge, so core logic can
-  // tell which of its edges is also a clk_half edge without using the clock as data.
+  // tell which of its edges is also a clk_half edge without using the clock as data. It is
+  // decoded from the phase rather than registered beside half_q, because synthesis would merge
+  // the two registers, and half_q is clocked ahead of the clk_core tree to start clk_half early.
   always_ff @(posedge clk_core) begin
-    half_q     <= !next_phase[0];
-    half_phase <= !next_phase[0];
+    half_q <= !next_phase[0];
   end
+
+  assign half_phase = !phase[0];
 
   // divider bypassed in shift mode
   soa_clock_mux u_half_mux (

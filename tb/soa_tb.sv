@@ -7,7 +7,9 @@ module soa_tb;
   localparam int NBEATS = (512 - 16 * TAPS) / 4;
   localparam int CAP_BEATS = 128;
   localparam int HOLD_SLOT = NCAP;
-  localparam int NSLOT = NCAP + 1;
+  localparam int NSTRESS = 10;
+  localparam int STRESS_SLOT = NCAP + 1;
+  localparam int NSLOT = NCAP + 1 + NSTRESS;
   localparam string VECTORS = "tests/cases/vectors/";
 
   localparam real HALF_SKEW = 0.15;
@@ -80,6 +82,7 @@ module soa_tb;
   logic [31:0] channel_mem [NCAP];
   logic [31:0] gain_mdb_mem [NCAP];
   logic [63:0] hold_entries [16];
+  logic [63:0] stress_entries [16];
   logic [31:0] meta [3];
 
   string test_name = "workload";
@@ -96,6 +99,11 @@ module soa_tb;
     tid_mem[HOLD_SLOT] = '1;
     status_mem[HOLD_SLOT] = '1;
     hold_entries[15] = '1;
+    stress_entries[15] = '1;
+    tid_mem[NSLOT - 1] = '1;
+    status_mem[NSLOT - 1] = '1;
+    packet_mem[STRESS_SLOT * NBEATS - 1] = '1;
+    cap_mem[STRESS_SLOT * CAP_BEATS - 1] = '1;
     packet_mem[NSLOT * NBEATS - 1] = '1;
     cap_mem[NSLOT * CAP_BEATS - 1] = '1;
     gain_mdb_mem[NCAP - 1] = '1;
@@ -103,23 +111,30 @@ module soa_tb;
 
     $readmemh({VECTORS, "meta.hex"}, meta);
     $readmemh({VECTORS, "cap_data.hex"}, cap_mem, 0, NCAP * CAP_BEATS - 1);
-    $readmemh({VECTORS, "hold_cap.hex"}, cap_mem, HOLD_SLOT * CAP_BEATS, NSLOT * CAP_BEATS - 1);
+    $readmemh({VECTORS, "hold_cap.hex"}, cap_mem, HOLD_SLOT * CAP_BEATS, STRESS_SLOT * CAP_BEATS - 1);
+    $readmemh({VECTORS, "stress_cap.hex"}, cap_mem, STRESS_SLOT * CAP_BEATS, NSLOT * CAP_BEATS - 1);
     $readmemh({VECTORS, "exp_packet.hex"}, packet_mem, 0, NCAP * NBEATS - 1);
-    $readmemh({VECTORS, "exp_hold_packet.hex"}, packet_mem, HOLD_SLOT * NBEATS, NSLOT * NBEATS - 1);
+    $readmemh({VECTORS, "exp_hold_packet.hex"}, packet_mem, HOLD_SLOT * NBEATS, STRESS_SLOT * NBEATS - 1);
+    $readmemh({VECTORS, "exp_stress_packet.hex"}, packet_mem, STRESS_SLOT * NBEATS, NSLOT * NBEATS - 1);
     $readmemh({VECTORS, "cap_tid.hex"}, tid_mem, 0, NCAP - 1);
     $readmemh({VECTORS, "hold_tid.hex"}, tid_mem, HOLD_SLOT, HOLD_SLOT);
+    $readmemh({VECTORS, "stress_tid.hex"}, tid_mem, STRESS_SLOT, NSLOT - 1);
     $readmemh({VECTORS, "exp_status.hex"}, status_mem, 0, NCAP - 1);
     $readmemh({VECTORS, "exp_hold_status.hex"}, status_mem, HOLD_SLOT, HOLD_SLOT);
+    $readmemh({VECTORS, "exp_stress_status.hex"}, status_mem, STRESS_SLOT, NSLOT - 1);
     $readmemh({VECTORS, "true_channel.hex"}, channel_mem);
     $readmemh({VECTORS, "true_gain_mdb.hex"}, gain_mdb_mem);
     $readmemh({VECTORS, "hold_entries.hex"}, hold_entries);
+    $readmemh({VECTORS, "stress_entries.hex"}, stress_entries);
 
     // a file that is missing or short leaves the marker in place
     if (meta[0] != NCAP || meta[1] != TAPS || meta[2] != NBEATS)
       fail($sformatf("vectors meta.hex gives NCAP %0d TAPS %0d N_BEATS %0d, bench expects %0d %0d %0d",
                      meta[0], meta[1], meta[2], NCAP, TAPS, NBEATS));
     if (&tid_mem[HOLD_SLOT] || &status_mem[HOLD_SLOT] || &hold_entries[15] || &packet_mem[NSLOT * NBEATS - 1]
-        || &cap_mem[NSLOT * CAP_BEATS - 1] || &gain_mdb_mem[NCAP - 1] || &channel_mem[NCAP - 1])
+        || &cap_mem[NSLOT * CAP_BEATS - 1] || &gain_mdb_mem[NCAP - 1] || &channel_mem[NCAP - 1]
+        || &stress_entries[15] || &tid_mem[NSLOT - 1] || &status_mem[NSLOT - 1]
+        || &packet_mem[STRESS_SLOT * NBEATS - 1] || &cap_mem[STRESS_SLOT * CAP_BEATS - 1])
       fail({"vector files missing or short in ", VECTORS});
   endtask
 
@@ -434,30 +449,33 @@ module soa_tb;
     apb_read(REG_TBL_HI, entry[63:32]);
   endtask
 
-  task automatic write_staging();
+  task automatic write_staging(bit stress = 1'b0);
+    logic [63:0] entry;
     for (int k = 0; k < 16; k++) begin
+      entry = stress ? stress_entries[k] : hold_entries[k];
       apb_write(REG_STAGE_IDX, k);
-      apb_write(REG_STAGE_LO, hold_entries[k][31:0]);
-      apb_write(REG_STAGE_HI, hold_entries[k][63:32]);
+      apb_write(REG_STAGE_LO, entry[31:0]);
+      apb_write(REG_STAGE_HI, entry[63:32]);
     end
   endtask
 
-  task automatic check_table(int port);
+  task automatic check_table(int port, bit stress = 1'b0);
     logic [63:0] entry;
+    logic [63:0] want;
     for (int k = 0; k < 16; k++) begin
+      want = stress ? stress_entries[k] : hold_entries[k];
       read_table(16 * port + k, entry);
-      if (entry !== hold_entries[k])
-        fail($sformatf("TBL[%0d] reads 0x%016h, written 0x%016h", 16 * port + k, entry, hold_entries[k]));
+      if (entry !== want)
+        fail($sformatf("TBL[%0d] reads 0x%016h, written 0x%016h", 16 * port + k, entry, want));
     end
   endtask
 
   // the first mismatch is kept, so the accuracy run can print its figures before failing
   string status_mismatch = "";
 
-  task automatic read_status(int slot, output int delay, output int gain);
+  task automatic read_status(input int slot, output int delay, output int gain, input int port = port_of(slot));
     logic [31:0] delay_word;
     logic [31:0] gain_word;
-    int port = port_of(slot);
     logic [31:0] want_delay = {{16{status_mem[slot][31]}}, status_mem[slot][31:16]};
     logic [31:0] want_gain = {16'h0000, status_mem[slot][15:0]};
     apb_read(REG_DELAY0 + 12'(8 * port), delay_word);
@@ -469,10 +487,10 @@ module soa_tb;
                                   port, delay_word, port, gain_word, slot, want_delay, want_gain);
   endtask
 
-  task automatic check_status(int slot);
+  task automatic check_status(int slot, int port = port_of(slot));
     int delay;
     int gain;
-    read_status(slot, delay, gain);
+    read_status(slot, delay, gain, port);
     if (status_mismatch != "")
       fail(status_mismatch);
   endtask
@@ -742,6 +760,58 @@ module soa_tb;
     send_capture(4, 5);
   endtask
 
+  // the chirp's corrections held on its port, then one full-scale capture in each lane
+  task automatic run_fullscale();
+    int chirp_port = port_of(STRESS_SLOT);
+    start_traffic_run();
+    apb_write(REG_HOLD, 32'(1 << chirp_port));
+    write_staging(1'b1);
+    apb_write(REG_COMMIT, 32'h100 | chirp_port);
+    wait_int_status(INT_COMMIT_DONE, 50);
+    apb_write(REG_INT_STATUS, INT_COMMIT_DONE);
+
+    send_capture(STRESS_SLOT, chirp_port);
+    for (int port = 0; port < 8; port++)
+      if (port != chirp_port)
+        send_capture(STRESS_SLOT + 1, port);
+    drain();
+    check_status(STRESS_SLOT, chirp_port);
+    for (int port = 0; port < 8; port++)
+      if (port != chirp_port)
+        check_status(STRESS_SLOT + 1, port);
+    check_table(chirp_port, 1'b1);
+
+    // subband 7 carries the largest correlation, so it sets the weight scale of the fit
+    apb_write(REG_HOLD, 32'h0);
+    for (int i = 2; i < NSTRESS; i++)
+      send_capture(STRESS_SLOT + i, port_of(STRESS_SLOT + i));
+    drain();
+    for (int i = 2; i < NSTRESS; i++)
+      check_status(STRESS_SLOT + i);
+  endtask
+
+  // Packets held back until every lane and bank is full leave one per 224 core cycles, faster
+  // than the regression engine takes a job, so several lanes wait for it at once.
+  task automatic run_queue();
+    start_traffic_run();
+    sink_stall = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < NCAP + 4; i++)
+          send_capture(i % NCAP, port_of(i % NCAP));
+      end
+      begin
+        wait (beats_accepted >= 10 * CAP_BEATS);
+        repeat (1600)
+          half_drive();
+        if (packets_received != 0 || s_axis_cap_tready !== 1'b0)
+          fail($sformatf("output stalled: %0d packets out, s_axis_cap_tready %0b with every bank full",
+                         packets_received, s_axis_cap_tready));
+        sink_stall = 1'b0;
+      end
+    join
+  endtask
+
   task automatic wait_int_status(logic [31:0] bits, int polls);
     logic [31:0] data;
     for (int i = 0; i < polls; i++) begin
@@ -872,6 +942,19 @@ module soa_tb;
             apb_expect(REG_CTRL, 32'h1);
           end
         join
+
+        // The dividers are restarted again, an odd number of core cycles off their phase, so
+        // clk_half moves by half a period. Every lane divider must follow.
+        do begin
+          @(posedge clk_core);
+          #0.1;
+        end while (phase[0] !== 1'b0);
+        div_start = 1'b1;
+        @(posedge clk_core);
+        #0.1;
+        div_start = 1'b0;
+        repeat (8)
+          @(posedge clk_core);
 
         // access in the first pclk cycle after release. The family may still be leaving reset,
         // so pslverr is allowed for a few accesses, but never a hang or wrong data.
@@ -1177,7 +1260,7 @@ module soa_tb;
     load_vectors();
     apb_idle();
     start_watchdog(WATCHDOG_US);
-    irq_held_low = test_name inside {"workload", "accuracy", "burst", "backpressure", "backtoback"};
+    irq_held_low = test_name inside {"workload", "accuracy", "burst", "backpressure", "backtoback", "queue"};
     case (test_name)
       "workload": run_workload();
       "accuracy": run_accuracy();
@@ -1189,6 +1272,8 @@ module soa_tb;
       "hold": run_hold();
       "backtoback": run_backtoback();
       "apb": run_apb();
+      "fullscale": run_fullscale();
+      "queue": run_queue();
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     finish_run();
