@@ -54,7 +54,7 @@ picture_lefs = $(if $(filter icterine_soa,$(1)),$(PLATFORM_LEF)/fakeram_256x128.
 comma := ,
 
 define openroad_stage
-	cd $(PROJECT_ROOT) && LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) \
+	cd $(PROJECT_ROOT) && LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) $(if $(4),CORNER=$(4)) \
 	/usr/bin/time -f "$(2) %e s" -o $(BUILD)/$(1)/$(2).time \
 	$(OPENROAD) -log $(BUILD)/$(1)/$(2).log flow/$(3)
 	! grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(BUILD)/$(1)/$(2).log
@@ -81,11 +81,14 @@ $(LANE)/place.odb: $(LANE)/place.stamp
 lane-place: $(LANE)/place.odb
 
 # lane views for the top, one session a corner
-$(LANE)/views.stamp: $(LANE)/place.odb flow/views.tcl constraints/soa_lane.view.sdc $(FLOW_COMMON) FORCE
+# VIEW_STAGE=cts gives early views from the lane's clock tree, so that the top can go on while the lane routes.
+VIEW_STAGE ?= final
+$(LANE)/views.stamp: STAMP_VARS = $(VIEW_STAGE)
+$(LANE)/views.stamp: $(LANE)/$(VIEW_STAGE).odb flow/views.tcl constraints/soa_lane.view.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(LANE)/soa_lane.lef: $(LANE)/views.stamp
 	for corner in slow typical fast; do \
-	  cd $(PROJECT_ROOT) && LEVEL=soa_lane CORNER=$$corner BUILD_DIR=$(LANE) \
+	  cd $(PROJECT_ROOT) && LEVEL=soa_lane CORNER=$$corner BUILD_DIR=$(LANE) VIEW_STAGE=$(VIEW_STAGE) \
 	  $(OPENROAD) -log $(LANE)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 lane-views: $(LANE)/soa_lane.lef
@@ -140,6 +143,54 @@ top-place: $(TOP)/place.odb
 top-check: $(TOP)/place.odb
 	cd $(PROJECT_ROOT) && LEVEL=icterine_soa DESIGN=$(TOP)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# clock tree, routing and GDS of each level
+# cts, grt and route follow place in a chain of their own stamps, so a level can start again at any of them.
+# The top's tree reads the lane's insertion delay from the lane's own tree report.
+define late_stages
+$(1)/cts.stamp: $(1)/place.odb flow/cts.tcl flow/clock.tcl flow/scan.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) $(4) FORCE
+	$$(stamp)
+$(1)/cts.odb: $(1)/cts.stamp
+	$$(call openroad_stage,$(2),cts,cts.tcl,slow)
+
+$(1)/hold.stamp: $(1)/cts.odb flow/hold.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
+	$$(stamp)
+$(1)/hold.odb: $(1)/hold.stamp
+	$$(call openroad_stage,$(2),hold,hold.tcl,fast)
+
+$(1)/grt.stamp: $(1)/hold.odb flow/grt.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
+	$$(stamp)
+$(1)/grt.odb: $(1)/grt.stamp
+	$$(call openroad_stage,$(2),grt,grt.tcl,slow)
+
+$(1)/route.stamp: $(1)/grt.odb flow/route.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
+	$$(stamp)
+$(1)/route.odb: $(1)/route.stamp
+	$$(call openroad_stage,$(2),route,route.tcl,slow)
+
+$(1)/final.gds: $(1)/route.odb flow/gds.sh $(3)
+	cp $(1)/route.odb $(1)/final.odb
+	cp $(1)/route.def $(1)/final.def
+	cp $(1)/route.v $(1)/final.v
+	flow/gds.sh $(2) $(1) $(3)
+$(1)/final.odb: $(1)/final.gds
+endef
+
+$(eval $(call late_stages,$(LANE),soa_lane,))
+$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/cts.latency.rpt))
+$(LANE)/cts.latency.rpt: $(LANE)/cts.odb
+
+.PHONY: lane-cts lane-hold lane-grt lane-route lane-gds top-cts top-hold top-grt top-route top-gds
+lane-cts: $(LANE)/cts.odb
+lane-hold: $(LANE)/hold.odb
+lane-grt: $(LANE)/grt.odb
+lane-route: $(LANE)/route.odb
+lane-gds: $(LANE)/final.gds
+top-cts: $(TOP)/cts.odb
+top-hold: $(TOP)/hold.odb
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-gds: $(TOP)/final.gds
+
 clean-flow:
 	rm -rf $(BUILD)/soa_lane $(BUILD)/icterine_soa
 
@@ -156,14 +207,43 @@ ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	signoff run signoff/soa_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_lane_function
-	signoff run signoff/icterine_soa.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/soa_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_lane_function
+	signoff run signoff/icterine_soa.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-fourstate:
 	tests/fourstate/run.sh
 
 ci-flow: lane-place lane-check lane-check-bad
 
-ci-early: lane-place lane-views top-synth
+ci-early: lane-place top-synth
+	$(MAKE) lane-views VIEW_STAGE=place
 	signoff run signoff/soa_lane.toml --early $(LANE)/place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_lane_early
 	signoff run signoff/icterine_soa.toml --early $(TOP)/synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_early
+
+# full sign-off, outside CI
+# Every level is built to GDS from the committed files, then signed off, the lane first because the top's
+# levels check reads the lane's run. The project's own checks follow. A failing step does not stop the
+# others, and the target fails at the end if any did.
+.PHONY: signoff signoff-lane signoff-top own-checks
+
+signoff:
+	@status=0; \
+	for step in signoff-lane signoff-top own-checks; do \
+	  $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-lane: $(LANE)/final.gds $(LANE)/soa_lane.lef
+	signoff run signoff/soa_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/soa_lane
+
+# scan shift through every chain of the routed netlists, and the same on a copy with two chains crossed
+.PHONY: scan-sim scan-sim-bad
+scan-sim: $(LANE)/final.gds $(TOP)/final.gds
+	tests/scan/run.sh soa_lane
+	tests/scan/run.sh icterine_soa
+
+scan-sim-bad: $(LANE)/final.gds
+	tests/scan/bad.sh
+
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/icterine_soa.toml -j $(THREADS) --out $(SIGNOFF_OUT)/icterine_soa

@@ -5,10 +5,12 @@ set levels {
     max_layer M5
     supply_layer M5
     pin_edge bottom
+    hold_margin 8
   }
   icterine_soa {
     max_layer M7
     supply_layer M9
     lane_channel 10.0
+    hold_margin 5
   }
 }

@@ -11,11 +11,11 @@ proc clock_slack {clock corner side} {
 }
 
 proc timing_report {stage} {
-  global build_dir
+  global build_dir corners
   set file $build_dir/$stage.timing.rpt
   set out [open $file w]
   puts $out [format "%-10s %-6s %-6s %10s %12s %10s" clock corner check "WNS (ps)" "TNS (ps)" failing]
-  foreach corner {slow fast} {
+  foreach corner [dict keys $corners] {
     foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
       foreach {side label} {max setup min hold} {
         lassign [clock_slack $clock $corner $side] wns tns count
@@ -24,8 +24,10 @@ proc timing_report {stage} {
     }
   }
   close $out
-  report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 >> $file
-  report_checks -scenes fast -path_delay min -group_path_count 3 -digits 1 >> $file
+  foreach corner [dict keys $corners] {
+    report_checks -scenes $corner -path_delay max -group_path_count 3 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -scenes $corner -path_delay min -group_path_count 3 -digits 1 >> $file
+  }
   puts [exec head -20 $file]
 }

@@ -1,9 +1,22 @@
 source flow/setup.tcl
 
-read_db $build_dir/place.odb
+# The views come from the latest stage given: the routed lane with extracted parasitics for the hand-off,
+# or an earlier one with estimates so that the top can start.
+set stage $::env(VIEW_STAGE)
+read_db $build_dir/$stage.odb
 design_ready
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/soa_lane.view.sdc
-estimate_parasitics -placement
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage in {route final}} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set corner $::env(CORNER)
 write_timing_model -library_name soa_lane_$corner -scene $corner $build_dir/soa_lane_$corner.lib

@@ -28,6 +28,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# lockup latches where a chain passes from one clock's branch to another's
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the launching clock is low, hold each chain across a change of clock branch"
+
 # the memories of the top, which the lane's bench instantiates around it
 [[macro]]
 name = "fakeram_256x128"
