@@ -1,0 +1,31 @@
+source flow/setup.tcl
+source flow/report.tcl
+
+read_db $build_dir/grt.odb
+design_ready
+
+# detailed route
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $build_dir/route.drc.rpt -output_maze $build_dir/route.maze.log \
+  -bottom_routing_layer M1 -top_routing_layer $max_layer -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build_dir/route.antenna.rpt
+
+# fill
+filler_placement [concat {*}[lmap vt {L R SL} {
+  list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
+}]]
+global_connect
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} { error "route: supply net $net is not connected" }
+}
+
+stage_done route
+write_verilog $build_dir/route.v
+
+# timing on extracted parasitics, after the database is written because extraction drops the router's patches
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+timing_report route
