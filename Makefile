@@ -247,3 +247,75 @@ scan-sim-bad: $(LANE)/final.gds
 
 signoff-top: $(TOP)/final.gds
 	signoff run signoff/icterine_soa.toml -j $(THREADS) --out $(SIGNOFF_OUT)/icterine_soa
+
+# project checks
+# Each check runs at both corners where it times, on the flow's final databases and on sign-off's netlists
+# and parasitics. Its full output goes to build/checks and its summary lines to the terminal.
+CHECKS := build/checks
+STA = sta -no_splash -exit
+SUMMARY = grep -E '^(FIGURE [a-z_]+_(ps|pct|um|total|srams) |PASS|FAIL|Error)'
+.PHONY: own-checks own-checks-bad flat-timing clock-report floorplan-report hold-buffers
+
+own-checks:
+	@status=0; \
+	for check in flat-timing clock-report floorplan-report hold-buffers; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+flat-timing:
+	@mkdir -p $(CHECKS); status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner TOP_NETLIST=$(SIGNOFF_OUT)/icterine_soa/layout/final.v \
+	  LANE_NETLIST=$(SIGNOFF_OUT)/soa_lane/layout/final.v \
+	  TOP_SPEF=$(SIGNOFF_OUT)/icterine_soa/parasitics/$$corner.spef \
+	  LANE_SPEF=$(SIGNOFF_OUT)/soa_lane/parasitics/$$corner.spef \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$corner.rpt 2>&1 || status=1; \
+	  $(SUMMARY) $(CHECKS)/flat_timing_$$corner.rpt; \
+	done; \
+	exit $$status
+
+# The top's run gives the arrival at the lane clock pins, which the lane's run adds to its own insertion.
+clock-report:
+	@mkdir -p $(CHECKS); status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner DESIGN=$(TOP)/final.odb LANE_LIB=$(LANE)/soa_lane_$$corner.lib \
+	  SPEF=$(SIGNOFF_OUT)/icterine_soa/parasitics/$$corner.spef \
+	  $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_top_$$corner.rpt 2>&1 || status=1; \
+	  $(SUMMARY) $(CHECKS)/clock_top_$$corner.rpt; \
+	  pin=$$(sed -n "s/^FIGURE clock_$${corner}_lane_pin_max_ps //p" $(CHECKS)/clock_top_$$corner.rpt); \
+	  CORNER=$$corner DESIGN=$(LANE)/final.odb LANE_PIN_PS=$${pin:?no lane clock pin arrival at the top} \
+	  SPEF=$(SIGNOFF_OUT)/soa_lane/parasitics/$$corner.spef \
+	  $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_lane_$$corner.rpt 2>&1 || status=1; \
+	  $(SUMMARY) $(CHECKS)/clock_lane_$$corner.rpt; \
+	done; \
+	exit $$status
+
+floorplan-report:
+	@mkdir -p $(CHECKS); status=0; \
+	for design in $(LANE)/floorplan.odb $(LANE)/final.odb $(TOP)/final.odb; do \
+	  report=$(CHECKS)/floorplan_$$(basename $$(dirname $$design))_$$(basename $$design .odb).rpt; \
+	  DESIGN=$$design $(OPENROAD) scripts/floorplan_report.tcl > $$report 2>&1 || status=1; \
+	  $(SUMMARY) $$report; \
+	done; \
+	exit $$status
+
+hold-buffers:
+	@mkdir -p $(CHECKS)
+	@DESIGN=$(TOP)/final.odb $(OPENROAD) scripts/hold_buffers.tcl > $(CHECKS)/hold_buffers.rpt 2>&1; \
+	status=$$?; $(SUMMARY) $(CHECKS)/hold_buffers.rpt; exit $$status
+
+# Each check must fail on a bad input: the top's synthesized netlist in place of the lane's, a lane
+# without a clock tree, a lane moved 5 um east, and a top before hold repair.
+own-checks-bad:
+	@mkdir -p $(CHECKS)
+	! CORNER=slow DEVELOPMENT=1 TOP_NETLIST=$(TOP)/synth.v LANE_NETLIST=$(TOP)/synth.v \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/bad_flat_timing.rpt 2>&1
+	! CORNER=slow DESIGN=$(LANE)/place.odb $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/bad_clock.rpt 2>&1
+	printf '%s\n' 'read_db $(TOP)/place.odb' 'set lane [[ord::get_db_block] findInst u_lane3]' \
+	  '$$lane setPlacementStatus PLACED' \
+	  '$$lane setLocation [expr {[[$$lane getBBox] xMin] + 5000}] [[$$lane getBBox] yMin]' \
+	  'write_db $(CHECKS)/wide_channel.odb' | $(OPENROAD) > $(CHECKS)/wide_channel.log 2>&1
+	! DESIGN=$(CHECKS)/wide_channel.odb $(OPENROAD) scripts/floorplan_report.tcl > $(CHECKS)/bad_floorplan.rpt 2>&1
+	! DESIGN=$(TOP)/place.odb $(OPENROAD) scripts/hold_buffers.tcl > $(CHECKS)/bad_hold_buffers.rpt 2>&1
+	@tail -qn 1 $(CHECKS)/bad_flat_timing.rpt $(CHECKS)/bad_clock.rpt $(CHECKS)/bad_floorplan.rpt $(CHECKS)/bad_hold_buffers.rpt
