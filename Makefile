@@ -62,7 +62,7 @@ define openroad_stage
 	-rd lefs=$(call picture_lefs,$(1)) -r flow/picture.py
 endef
 
-$(LANE)/floorplan.stamp: $(LANE)/synth.v flow/soa_lane/floorplan.tcl flow/scan.tcl constraints/soa_lane.func.sdc $(FLOW_COMMON) FORCE
+$(LANE)/floorplan.stamp: $(LANE)/synth.v flow/soa_lane/floorplan.tcl flow/soa_lane/pins.tcl flow/scan.tcl constraints/soa_lane.func.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(LANE)/floorplan.odb: $(LANE)/floorplan.stamp
 	$(call openroad_stage,soa_lane,floorplan,soa_lane/floorplan.tcl)
@@ -74,7 +74,7 @@ $(LANE)/pdn.odb: $(LANE)/pdn.stamp
 	$(call openroad_stage,soa_lane,pdn,soa_lane/pdn.tcl)
 lane-pdn: $(LANE)/pdn.odb
 
-$(LANE)/place.stamp: $(LANE)/pdn.odb flow/place.tcl flow/scan.tcl constraints/soa_lane.func.sdc $(FLOW_COMMON) FORCE
+$(LANE)/place.stamp: $(LANE)/pdn.odb flow/place.tcl flow/soa_lane/pins.tcl flow/scan.tcl constraints/soa_lane.func.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(LANE)/place.odb: $(LANE)/place.stamp
 	$(call openroad_stage,soa_lane,place,place.tcl)
@@ -147,10 +147,11 @@ top-check: $(TOP)/place.odb
 # cts, grt and route follow place in a chain of their own stamps, so a level can start again at any of them.
 # The top's tree reads the lane's insertion delay from the lane's own tree report.
 define late_stages
-$(1)/cts.stamp: $(1)/place.odb flow/cts.tcl flow/clock.tcl flow/scan.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) $(4) FORCE
+$(1)/cts.stamp: $(1)/place.odb flow/cts.tcl flow/balance.tcl flow/clock.tcl flow/scan.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) $(4) FORCE
 	$$(stamp)
 $(1)/cts.odb: $(1)/cts.stamp
-	$$(call openroad_stage,$(2),cts,cts.tcl,slow)
+	$$(call openroad_stage,$(2),cts_tree,cts.tcl,slow)
+	$$(call openroad_stage,$(2),cts,balance.tcl,slow)
 
 $(1)/hold.stamp: $(1)/cts.odb flow/hold.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
 	$$(stamp)

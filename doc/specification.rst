@@ -643,6 +643,10 @@ The lane is about 3.6 times the plan's 28,000 cells. Most of it is in its 32
 Booth multipliers and about 16,000 flip-flops, and ``TAPS`` moves it by about
 9,400 cells a step.
 
+A band of 4.05 um (15 rows) along the pin edge holds no cells. Without it the
+port and hold buffers filled the rows beside the pins, and global routing
+overflowed on M2 and M3 under the ``sb_*`` pins.
+
 Die
 ~~~
 

@@ -57,7 +57,7 @@ proc attach_memory_clocks {detached} {
 # buffers of a tree whose outputs drive registers
 proc tree_leaf_buffers {root} {
   set leaves {}
-  set nets [list $root]
+  set nets [clock_root_nets $root]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -66,6 +66,7 @@ proc tree_leaf_buffers {root} {
       set inst [$sink getInst]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} continue
       set drives_register 0
       foreach load [$out getITerms] {
         set master [[$load getInst] getMaster]
@@ -136,27 +137,6 @@ proc reattach {items} {
   }
 }
 
-# lane clock trunk
-# The lane clock pins get a tree of their own from the core root, so that they can be clocked ahead of
-# the top's registers by the lane's own insertion delay.
-proc lane_trunk {lanes} {
-  set block [ord::get_db_block]
-  set trunk [odb::dbNet_create $block lane_clock]
-  set root ""
-  foreach lane $lanes {
-    set iterm [[$block findInst $lane] findITerm clk_core]
-    set root [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $trunk
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] lane_clock_root]
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $trunk
-  $buffer setLocation {*}[[[$root getFirstOutput] getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 # tree balance
 # Each group is a clock whose registers' mean latency is measured, or the lane trunk, whose latency is the
 # lane pins' mean arrival plus the lane's own insertion delay. Groups ahead of the latest get buffers
@@ -168,15 +148,16 @@ proc group_latency {group corner} {
     set values {}
     dict for {pin corners} [dict get $balance_latencies $name] {
       if {[lsearch -exact $pins [sta::get_full_name $pin]] >= 0} continue
-      lappend values [dict get $corners $corner]
+      lappend values [expr {[dict get $corners $corner] * 1e12}]
     }
   } else {
+    # a block's clock pin has no path tags to read, so its arrival comes from the pin's properties
     set values [lmap pin $pins {
-      set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-      dict get [::clock_arrival::at_vertex $vertex rise] clk_core $corner
+      set found [get_pins $pin]
+      expr {([get_property $found arrival_max_rise] + [get_property $found arrival_min_rise]) / 2.0}
     }]
   }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12 + $extra}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values] + $extra}]
 }
 
 proc delay_tree {name net sinks} {
@@ -196,24 +177,42 @@ proc delay_tree {name net sinks} {
   return $delayed
 }
 
-# groups: {name kind skip-or-pins extra root-net tree-sinks}
+# groups: {name kind skip-or-pins extra roots}, where each root is a net and the tree buffers on it
+# A group is delayed only while it lags by more than half the step its last buffer gave, so that two
+# groups never overtake each other in turn.
 proc balance_trees {groups {corner slow} {tolerance 8.0}} {
   global balance_latencies
+  set steps {}
+  set previous {}
   for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
     set balance_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     set latencies [lmap group $groups {group_latency $group $corner}]
     set target [tcl::mathfunc::max {*}$latencies]
     puts "balance_trees: round $round, [join [lmap group $groups latency $latencies {format "%s %.1f" [lindex $group 0] $latency}] {, }] ps"
+    foreach group $groups latency $latencies {
+      set name [lindex $group 0]
+      if {[dict exists $previous $name] && [dict get $previous $name] ne ""} {
+        dict set steps $name [expr {$latency - [dict get $previous $name]}]
+      }
+    }
+    set previous {}
     set moved 0
     set next {}
     foreach group $groups latency $latencies {
-      lassign $group name kind pins extra net sinks
-      if {$target - $latency > $tolerance} {
-        set net [delay_tree $name $net $sinks]
+      lassign $group name kind pins extra roots
+      set limit $tolerance
+      if {[dict exists $steps $name]} { set limit [expr {max($tolerance, [dict get $steps $name] / 2.0)}] }
+      dict set previous $name ""
+      if {$target - $latency > $limit} {
+        dict set previous $name $latency
+        set roots [lmap root $roots {
+          lassign $root net sinks
+          list [delay_tree $name $net $sinks] $sinks
+        }]
         incr moved
       }
-      lappend next [list $name $kind $pins $extra $net $sinks]
+      lappend next [list $name $kind $pins $extra $roots]
     }
     set groups $next
     if {!$moved} { return }
@@ -221,14 +220,27 @@ proc balance_trees {groups {corner slow} {tolerance 8.0}} {
   error "balance_trees: not balanced after 40 rounds"
 }
 
-# the first buffers of a tree on its root net
+# A clock net and the copies of it that the tree builder makes when it clones the cell that drives it.
+proc clock_root_nets {net} {
+  set nets [list $net]
+  foreach other [[ord::get_db_block] getNets] {
+    if {[string match clonenet_*_[$net getName] [$other getName]]} { lappend nets $other }
+  }
+  return $nets
+}
+
+# each root net of a clock with the first buffers of its tree
 proc tree_roots {net {except {}}} {
   set roots {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[$inst getName] in $except} continue
-    if {[string match BUF* [[$inst getMaster] getName]]} { lappend roots $iterm }
+  foreach root [clock_root_nets $net] {
+    set sinks {}
+    foreach iterm [$root getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getName] in $except} continue
+      if {[string match BUF* [[$inst getMaster] getName]]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks]} { lappend roots [list $root $sinks] }
   }
   if {![llength $roots]} { error "tree_roots: no buffer on [$net getName]" }
   return $roots
@@ -247,4 +259,97 @@ proc lane_insertion {report} {
     error "lane_insertion: no clk_core slow line in $report"
   }
   return $mean
+}
+
+# a buffer that takes over every load of a clock mux
+proc root_buffer {mux} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $mux]
+  set net [[$inst findITerm Y] getNet]
+  set name [string map {/ _} $mux]_root
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set rooted [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $rooted
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $rooted
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+proc root_net {mux} {
+  set name [string map {/ _} $mux]_root
+  return [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
+}
+
+proc htree_buffer {x y input} {
+  upvar 1 block block master master count count
+  set buffer [odb::dbInst_create $block $master lane_clock_$count]
+  set net [odb::dbNet_create $block lane_clock_${count}_net]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  incr count
+  return $net
+}
+
+# lane clock trunk by hand
+# The lane clock pins face the spine in pairs, one lane of each row in every column. A trunk runs from
+# the root to the middle of the spine, and a balanced tree spreads from there to a buffer beside each pin.
+proc lane_htree {lanes root_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set count 0
+
+  # pin positions by column
+  set columns {}
+  foreach lane $lanes {
+    lassign [[[$block findInst $lane] findITerm clk_core] getAvgXY] found x y
+    dict lappend columns [expr {round([ord::dbu_to_microns $x])}] [list $lane [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set xs [lsort -real [lmap {key pins} $columns {lindex $pins 0 1}]]
+  set ys [lsort -real [concat {*}[lmap {key pins} $columns {lmap pin $pins {lindex $pin 2}}]]]
+  set spine_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
+  set middle_x [expr {([lindex $xs 1] + [lindex $xs 2]) / 2.0}]
+
+  # trunk from the root, a repeater every 60 um
+  set driver [[$root_net getFirstOutput] getInst]
+  lassign [$driver getLocation] root_x root_y
+  set root_x [ord::dbu_to_microns $root_x]
+  set root_y [ord::dbu_to_microns $root_y]
+  set length [expr {abs($root_x - $middle_x) + abs($root_y - $spine_y)}]
+  set steps [expr {max(1, int(ceil($length / 60.0)))}]
+  set net $root_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set net [htree_buffer [expr {$root_x + ($middle_x - $root_x) * $fraction}] \
+      [expr {$root_y + ($spine_y - $root_y) * $fraction}] $net]
+  }
+
+  # two halves, four columns, a buffer beside each pin
+  foreach half {{0 1} {2 3}} {
+    set half_x [expr {([lindex $xs [lindex $half 0]] + [lindex $xs [lindex $half 1]]) / 2.0}]
+    set half_net [htree_buffer $half_x $spine_y $net]
+    foreach index $half {
+      set column_x [lindex $xs $index]
+      set column_net [htree_buffer $column_x $spine_y $half_net]
+      dict for {key pins} $columns {
+        if {abs([lindex $pins 0 1] - $column_x) > 1.0} continue
+        foreach pin $pins {
+          lassign $pin lane x y
+          set offset [expr {$y > $spine_y ? -3.0 : 3.0}]
+          set pin_net [htree_buffer $x [expr {$y + $offset}] $column_net]
+          set iterm [[$block findInst $lane] findITerm clk_core]
+          $iterm disconnect
+          $iterm connect $pin_net
+        }
+      }
+    }
+  }
+  puts "lane_htree: $count buffers, trunk of $steps"
+  return [[$block findInst lane_clock_0] findITerm A]
 }

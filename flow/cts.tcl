@@ -15,77 +15,47 @@ if {$level eq "soa_lane"} {
   place_beside_pin clk_core u_div/*
   set dividers [divider_flops u_div/u_half_mux/u_mux]
 } else {
+  place_beside_pin clk_core u_clkrst/*
   set dividers [divider_flops {u_clkrst/u_half_mux/u_mux u_clkrst/u_qtr_mux/u_mux}]
   set memory_clocks [detach_memory_clocks]
   set lanes [lmap index {0 1 2 3 4 5 6 7} {string cat u_lane $index}]
-  set trunk_root [lane_trunk $lanes]
+  set lane_pins [lmap lane $lanes {
+    set iterm [[[ord::get_db_block] findInst $lane] findITerm clk_core]
+    list $iterm [$iterm getNet]
+  }]
+  detach $lane_pins
 }
-set divider_pins [lmap item $dividers {string cat [[[lindex $item 0] getInst] getName] /CLK}]
 detach $dividers
 
 # clock tree
+# At the top each clock mux drives a root buffer beside it and nothing else. The tree builder clones a
+# mux that drives its sinks directly towards them, and leaves the net from the port to the clones
+# unbuffered. Its latency balance is left out there: it took a trunk for a macro and delayed the register
+# tree by 196 buffers, while the trees are balanced in the next stage against the lanes' own latency.
+set tree_options {}
+if {$level eq "icterine_soa"} {
+  foreach mux {u_clkrst/u_core_mux/u_mux u_clkrst/u_half_mux/u_mux u_clkrst/u_qtr_mux/u_mux} {
+    root_buffer $mux
+  }
+  set tree_options -no_insertion_delay
+}
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -apply_ndr none
-set_propagated_clock [all_clocks]
+  -apply_ndr none {*}$tree_options
 reattach $dividers
 if {$level eq "icterine_soa"} {
   attach_memory_clocks $memory_clocks
 }
 
-# one sink target
-# Every register of the family sits at the same latency from the clock port: the divided trees start at
-# the divider and are delayed to the root's, and at the top the lane pins lead the top's registers by the
-# lane's own insertion delay.
-if {$level eq "soa_lane"} {
-  set core_net [[[ord::get_db_block] findBTerm clk_core] getNet]
-  set half_net [mux_net u_div/u_half_mux/u_mux]
-  balance_trees [list \
-    [list clk_core clock $divider_pins 0 $core_net [tree_roots $core_net]] \
-    [list clk_half clock {} 0 $half_net [tree_roots $half_net]]]
-} else {
-  set core_net [mux_net u_clkrst/u_core_mux/u_mux]
-  set half_net [mux_net u_clkrst/u_half_mux/u_mux]
-  set qtr_net [mux_net u_clkrst/u_qtr_mux/u_mux]
-  set lane_latency [lane_insertion [file dirname $build_dir]/soa_lane/cts.latency.rpt]
-  balance_trees [list \
-    [list clk_core clock $divider_pins 0 $core_net [tree_roots $core_net lane_clock_root]] \
-    [list clk_half clock {} 0 $half_net [tree_roots $half_net]] \
-    [list clk_qtr clock {} 0 $qtr_net [tree_roots $qtr_net]] \
-    [list lane pins [lmap lane $lanes {string cat $lane /clk_core}] $lane_latency $core_net \
-      [list [$trunk_root findITerm A]]]]
+# lane trunk
+# The lane pins stay off the register tree, which would take them for register sinks, and get a tree of
+# their own from the core mux, built here by hand. With a second run of the tree builder for them alone,
+# it stopped (CTS-0065) or found no sinks.
+if {$level eq "icterine_soa"} {
+  reattach $lane_pins
+  lane_htree $lanes [mux_net u_clkrst/u_core_mux/u_mux]
 }
-detailed_placement
+stage_done cts_tree
 
-# chains leaf by leaf
-if {$level eq "soa_lane"} {
-  scan_restitch {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}
-} else {
-  scan_restitch {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]}
-}
-
-# the port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_latencies cts
-
-# repair
-repair_design
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 4 -skip_last_gasp
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-global_connect
-foreach net {VDD VSS} {
-  if {![check_power_grid -net $net]} { error "cts: supply net $net is not connected" }
-}
-
-estimate_parasitics -placement
-timing_report cts
-stage_done cts

@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # global route
-set_global_routing_layer_adjustment M2-$max_layer 0.25
+# M2 and M3 near the lane's pin edge carry most of the demand, so less of them is held back.
+set_global_routing_layer_adjustment M2-$max_layer 0.15
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 

@@ -16,8 +16,16 @@ set gates [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
 puts "place: [llength [scan_flops]] scan flops, $gates clock gates"
 
 # global placement
-set density [expr {$level eq "soa_lane" ? 0.72 : 0.65}]
+set density [expr {$level eq "soa_lane" ? 0.68 : 0.65}]
 global_placement -density $density
+
+# lane pins in the order of their cells
+if {$level eq "soa_lane"} {
+  source flow/soa_lane/pins.tcl
+  set core [[ord::get_db_block] getCoreArea]
+  lane_pins [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core dx]]
+  global_placement -incremental -density $density
+}
 
 # scan chains
 if {$level eq "soa_lane"} {
@@ -91,7 +99,11 @@ if {$level eq "icterine_soa"} {
 # Repair buffers on the long nets from the north pins first land over the lanes, so an incremental
 # global placement spreads them into rows before legalization.
 estimate_parasitics -placement
+# scan_en reaches every flop and clock gate, and under case analysis it has no slew for repair_design to
+# see, so the case is lifted while the design is repaired and its net gets a buffer tree like any other.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 if {$level eq "icterine_soa"} {
   global_placement -incremental -density $density
   estimate_parasitics -placement

@@ -21,7 +21,8 @@ proc master_size {name} {
 # lane pins meet the spine, the two SRAM rows and the logic band, which is made wide enough for the top's
 # own cells at 55% beside the SRAMs.
 set margin 2.16
-set channel 10.0
+# A channel is a whole number of sites (185), since the lanes are placed on the site grid and the limit is 10 um.
+set channel 9.99
 set gap 12.96
 # The north-edge ports need their port buffers close to the pins, so a band of rows runs along the
 # north edge above the lane row.

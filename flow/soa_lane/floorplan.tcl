@@ -36,38 +36,20 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
+# pin band
+# Every signal enters at the south edge, and its port and hold buffers crowd the rows beside the pins.
+# The rows of a band along the edge are removed, so that the wires can spread out there.
+set band_top [ord::microns_to_dbu [expr {$margin + 4.05}]]
+foreach row [[ord::get_db_block] getRows] {
+  if {[lindex [$row getOrigin] 1] < $band_top} { odb::dbRow_destroy $row }
+}
+
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # pins
-# Every pin is on the south edge, which faces the spine in the R0 lane. Groups run west to east: aligned
-# output towards the arbiter at the west end, sequencer and regression, clock and control in the middle,
-# the subband bank over the lane's own SB macro, and the crossbar.
-set groups {
-  {aln_tdata[*] aln_tlast aln_tvalid aln_tready}
-  {seq_start seq_tag[*] seq_corr_valid seq_corr_idx[*] seq_corr_data[*] seq_busy seq_corr_ready seq_done
-   reg_idx[*] reg_cross_i[*] reg_cross_q[*] reg_power[*]}
-  {clk_core rst_n div_start test_mode scan_en scan_in[*] scan_out[*]}
-  {sb_ce sb_we sb_addr[*] sb_wdata[*] sb_rdata[*]}
-  {xbar_req xbar_addr[*] xbar_rvalid xbar_rdata[*]}
-}
-set total 0
-set members {}
-foreach group $groups {
-  set ports [get_ports $group]
-  lappend members $ports
-  incr total [llength $ports]
-}
-set start $margin
-set usable [expr {$core_width}]
-foreach ports $members {
-  set span [expr {$usable * [llength $ports] / $total}]
-  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $start [expr {$start + $span}]] \
-    -pin_names [lmap port $ports {get_full_name $port}]
-  set start [expr {$start + $span}]
-}
-place_pins -hor_layers M4 -ver_layers M3 -min_distance 1 -min_distance_in_tracks \
-  -exclude left:* -exclude right:* -exclude top:*
+source flow/soa_lane/pins.tcl
+lane_pins $margin $core_width
 
 timing_report floorplan
 stage_done floorplan

@@ -1,0 +1,74 @@
+source flow/setup.tcl
+source flow/report.tcl
+source flow/clock.tcl
+source flow/scan.tcl
+
+read_db $build_dir/cts_tree.odb
+design_ready
+read_sdc constraints/$level.func.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+# one sink target
+# Every register of the family sits at the same latency from the clock port: the divided trees start at
+# the divider and are delayed to the root's, and at the top the lane pins lead the top's registers by the
+# lane's own insertion delay.
+if {$level eq "soa_lane"} {
+  set dividers [divider_flops u_div/u_half_mux/u_mux]
+} else {
+  set dividers [divider_flops {u_clkrst/u_half_mux/u_mux u_clkrst/u_qtr_mux/u_mux}]
+}
+set divider_pins [lmap item $dividers {string cat [[[lindex $item 0] getInst] getName] /CLK}]
+if {$level eq "soa_lane"} {
+  set core_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  set half_net [mux_net u_div/u_half_mux/u_mux]
+  balance_trees [list \
+    [list clk_core clock $divider_pins 0 [tree_roots $core_net]] \
+    [list clk_half clock {} 0 [tree_roots $half_net]]]
+} else {
+  set core_net [root_net u_clkrst/u_core_mux/u_mux]
+  set half_net [root_net u_clkrst/u_half_mux/u_mux]
+  set qtr_net [root_net u_clkrst/u_qtr_mux/u_mux]
+  set lane_latency [lane_insertion [file dirname $build_dir]/soa_lane/cts.latency.rpt]
+  set lane_pins [lmap index {0 1 2 3 4 5 6 7} {string cat u_lane $index /clk_core}]
+  set trunk_input [[[ord::get_db_block] findInst lane_clock_0] findITerm A]
+  balance_trees [list \
+    [list clk_core clock $divider_pins 0 [tree_roots $core_net]] \
+    [list clk_half clock {} 0 [tree_roots $half_net]] \
+    [list clk_qtr clock {} 0 [tree_roots $qtr_net]] \
+    [list lane pins $lane_pins $lane_latency [list [list [$trunk_input getNet] [list $trunk_input]]]]]
+}
+detailed_placement
+
+# chains leaf by leaf
+if {$level eq "soa_lane"} {
+  scan_restitch {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}
+} else {
+  scan_restitch {scan_in[16] scan_in[17]} {scan_out[16] scan_out[17]}
+}
+
+# the port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latencies cts
+
+# repair
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 4 -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} { error "cts: supply net $net is not connected" }
+}
+
+estimate_parasitics -placement
+timing_report cts
+stage_done cts
