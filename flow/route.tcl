@@ -6,8 +6,9 @@ design_ready
 
 # detailed route
 set_thread_count $::env(THREADS)
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 detailed_route -output_drc $build_dir/route.drc.rpt -output_maze $build_dir/route.maze.log \
-  -bottom_routing_layer M1 -top_routing_layer $max_layer -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/route.antenna.rpt
 
 # fill

@@ -219,13 +219,17 @@ foreach key {max_layer utilization} {
 set plain {}
 set flops 0
 set asynchronous 0
+set lockups 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match SDFH* $name]} { incr flops; continue }
+  # the chains' own lockup latches
+  if {[string match DLL* $name] && [string match scan_lockup_* [$inst getName]]} { incr lockups; continue }
   if {[string match DFFASRHQN* $name]} { incr asynchronous; continue }
   if {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} { lappend plain "[$inst getName] ($name)" }
 }
 if {$asynchronous} { puts "note: $asynchronous reset synchroniser flops without scan" }
+if {$lockups} { puts "note: $lockups scan lockup latches" }
 if {[llength $plain]} { fail "[llength $plain] flops without scan: [lrange $plain 0 4]" } else { pass "$flops scan flops, none without scan" }
 
 set chains 0
