@@ -103,7 +103,11 @@ Findings on the plan
        both levels. The lane's clk_half tree is shorter by the divider's
        delay.
      - the project's skew script, per lane, per domain and at crossing
-       registers, at both corners. Open until the clock tree run exists.
+       registers, at both corners, which has not run on a routed design. The
+       lane's tree stage gives clk_core a mean of 434.3 ps and clk_half 440.5
+       ps at SS (runs/lane_route.rst). The top's tree stage gives means of
+       945 to 947 ps and a clk_core maximum of 1,625 ps (runs/top_cts.rst),
+       over the 595 ps and 714 ps limits. Open.
    * - DR9
      - high
      - The lane's registers and multipliers alone need at least 4,600 um2 of
@@ -124,7 +128,9 @@ Findings on the plan
        synthesis, up to 40 ps early. Hold buffers are counted apart, and the
        spine's pin channels are sized to hold them.
      - the hold buffer count after the top's clock tree and hold repair,
-       recorded with the runs. Open until that run exists.
+       recorded with the runs. The lane's hold stage inserted 1,451 (runs/lane_route.rst).
+       The top's hold stage had not given a count when the records were
+       written. Open.
    * - DR11
      - medium
      - At about 1.5 W/mm2 and with each bump modelled as a single point, the
@@ -132,7 +138,8 @@ Findings on the plan
        used about 0.2% of its 1.0%.
      - The 3% is shared as 0.5% in the lane and 2.5% at the top. Each bump is
        given to sign-off as points on the M9 straps under its pad.
-     - sign-off IR at both levels. Open until the IR runs exist.
+     - sign-off IR at both levels, which needs routed GDS at both levels and
+       has not run. Open.
 
 Findings on the fixed plan
 --------------------------
