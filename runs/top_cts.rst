@@ -55,3 +55,6 @@ clk_qtr    setup      -1,675.6    409
 
 The picture after global route is runs/pictures/icterine_soa_grt.png, and the lane's is
 runs/pictures/soa_lane_grt.png.
+
+In the picture the top's own cells crowd the middle of the spine between the SRAM columns of the two
+middle lanes, where the crossbar, the regression engine and most of the 7,786 hold buffers sit.
