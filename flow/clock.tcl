@@ -267,7 +267,7 @@ proc root_buffer {mux} {
   set inst [$block findInst $mux]
   set net [[$inst findITerm Y] getNet]
   set name [string map {/ _} $mux]_root
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
   set rooted [odb::dbNet_create $block ${name}_net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -302,7 +302,7 @@ proc htree_buffer {x y input} {
 # the root to the middle of the spine, and a balanced tree spreads from there to a buffer beside each pin.
 proc lane_htree {lanes root_net} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
   set count 0
 
   # pin positions by column

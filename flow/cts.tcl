@@ -39,11 +39,15 @@ if {$level eq "icterine_soa"} {
   }
   set tree_options -no_insertion_delay
 }
+# -repair_clock_nets buffers any long wire that the tree leaves: one level-3 net of an earlier top tree
+# carried 161 fF with a 974 ps wire to a leaf buffer.
+# The tree is built of SLVT buffers, the fastest flavour, which shortens the insertion delay that the top
+# must match; they are a few hundred of the level's cells.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -apply_ndr none {*}$tree_options
+  -apply_ndr none -repair_clock_nets {*}$tree_options
 reattach $dividers
 if {$level eq "icterine_soa"} {
   attach_memory_clocks $memory_clocks

@@ -9,8 +9,13 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # global route
-# M2 and M3 near the lane's pin edge carry most of the demand, so less of them is held back.
-set_global_routing_layer_adjustment M2-$max_layer 0.15
+# With 0.15 on every layer, the lane's M2 and M3 were 46% and 51% used against 15% and 10% on M4 and M5,
+# and its detailed route did not converge in 19 iterations. More of M2 and M3 is held back, so that the
+# global route lifts wires to the upper layers and the detailed router finds room in the lower ones.
+# With 0.4, 0.3 and 0.15, M4 and M5 overflowed by 21 at 25% and 19% use, so they keep a little more.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$max_layer 0.1
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 

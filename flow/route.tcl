@@ -5,10 +5,13 @@ read_db $build_dir/grt.odb
 design_ready
 
 # detailed route
+# The lane's first full route went from 40,600 violations to 926 in 17 iterations of about 6 minutes, then
+# rose to 4,942 at the 18th. The router stops after 24 iterations, and what is left is counted in the
+# report and judged by sign-off.
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 detailed_route -output_drc $build_dir/route.drc.rpt -output_maze $build_dir/route.maze.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 24 -verbose 1
 check_antennas -report_file $build_dir/route.antenna.rpt
 
 # fill
