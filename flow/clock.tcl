@@ -31,9 +31,13 @@ proc detach_memory_clocks {} {
   return $detached
 }
 
-# Each pin goes to the input of the nearest leaf buffer of its own clock's tree, so it is clocked one
-# buffer ahead of the registers beside it.
+# Each pin gets a buffer of its own beside it, fed from the input net of the nearest leaf buffer of its
+# own clock's tree, so that it is clocked about as the registers beside it. Hung on that net directly, an
+# SRAM pin of an earlier tree sat at the end of a level-3 net of 134 fF with a 628 ps slew.
 proc attach_memory_clocks {detached} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  set count 0
   foreach item $detached {
     lassign $item iterm root
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -48,10 +52,18 @@ proc attach_memory_clocks {detached} {
       }
     }
     if {$best eq ""} { error "attach_memory_clocks: no tree below [$root getName]" }
-    $iterm connect [[$best findITerm A] getNet]
-    puts [format "attach_memory_clocks: %s on %s, %.1f um away" [[$iterm getInst] getName] \
-      [$best getName] [ord::dbu_to_microns $best_distance]]
+    set buffer [odb::dbInst_create $block $master memory_clock_$count]
+    set net [odb::dbNet_create $block memory_clock_${count}_net]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr count
+    puts [format "attach_memory_clocks: %s by memory_clock_%d from the input of %s, %.1f um away" \
+      [[$iterm getInst] getName] [expr {$count - 1}] [$best getName] [ord::dbu_to_microns $best_distance]]
   }
+  detailed_placement
 }
 
 # buffers of a tree whose outputs drive registers
@@ -65,6 +77,7 @@ proc tree_leaf_buffers {root} {
       if {![$sink isInputSignal]} continue
       set inst [$sink getInst]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match memory_clock_* [$inst getName]]} continue
       set out [[$inst findITerm Y] getNet]
       if {$out eq "NULL"} continue
       set drives_register 0
@@ -297,13 +310,71 @@ proc htree_buffer {x y input} {
   return $net
 }
 
+# macro outlines in microns, widened by a margin, where no repeater can stand
+proc macro_boxes {margin} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] \
+      [expr {[ord::dbu_to_microns [$box yMin]] - $margin}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] \
+      [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]]
+  }
+  return $boxes
+}
+
+proc in_boxes {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
+# A repeated wire along a path of points from a net: a buffer every step along the path wherever the
+# spot is free of macros and the end is more than half a step away, and one at the end.
+proc repeated_path {net points step boxes} {
+  upvar 1 block block master master count count
+  set total 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set total [expr {$total + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set travelled 0.0
+  set last 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set along 1.0} {$along < $length} {set along [expr {$along + 1.0}]} {
+      set x [expr {$x0 + ($x1 - $x0) * $along / $length}]
+      set y [expr {$y0 + ($y1 - $y0) * $along / $length}]
+      set here [expr {$travelled + $along}]
+      if {$here - $last >= $step && $total - $here > $step / 2.0 && ![in_boxes $x $y $boxes]} {
+        set net [htree_buffer $x $y $net]
+        set last $here
+      }
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  lassign [lindex $points end] x y
+  return [htree_buffer $x $y $net]
+}
+
 # lane clock trunk by hand
 # The lane clock pins face the spine in pairs, one lane of each row in every column. A trunk runs from
-# the root to the middle of the spine, and a balanced tree spreads from there to a buffer beside each pin.
+# the root down the middle channel to the middle of the spine, and a balanced tree spreads from there to
+# a buffer beside each pin. A strong buffer beside the root drives the trunk through the channel, which
+# holds no cells, and every branch is repeated about every 100 um wherever no macro stands; on M5 a
+# BUFx16f stage every 45 um took 26 ps, slower than an unrepeated wire of 100 um. The first trunk, with
+# buffers only at its branch points and on its straight line, reached the pins at 478 ps at SS.
 proc lane_htree {lanes root_net} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   set count 0
+  set step 100.0
+  # Wide enough that the 10 um channels between lanes, which hold no cells, count as blocked.
+  set boxes [macro_boxes 5.5]
 
   # pin positions by column
   set columns {}
@@ -316,33 +387,36 @@ proc lane_htree {lanes root_net} {
   set spine_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
   set middle_x [expr {([lindex $xs 1] + [lindex $xs 2]) / 2.0}]
 
-  # trunk from the root, a repeater every 60 um
+  # the middle channel, between the second and third lane of the north row
+  set west [[$block findInst [lindex $lanes 1]] getBBox]
+  set east [[$block findInst [lindex $lanes 2]] getBBox]
+  set channel_x [expr {([ord::dbu_to_microns [$west xMax]] + [ord::dbu_to_microns [$east xMin]]) / 2.0}]
+
+  # trunk from the root
   set driver [[$root_net getFirstOutput] getInst]
   lassign [$driver getLocation] root_x root_y
   set root_x [ord::dbu_to_microns $root_x]
   set root_y [ord::dbu_to_microns $root_y]
-  set length [expr {abs($root_x - $middle_x) + abs($root_y - $spine_y)}]
-  set steps [expr {max(1, int(ceil($length / 60.0)))}]
-  set net $root_net
-  for {set step 1} {$step <= $steps} {incr step} {
-    set fraction [expr {double($step) / $steps}]
-    set net [htree_buffer [expr {$root_x + ($middle_x - $root_x) * $fraction}] \
-      [expr {$root_y + ($spine_y - $root_y) * $fraction}] $net]
-  }
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+  set net [htree_buffer $root_x $root_y $root_net]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set net [repeated_path $net [list [list $root_x $root_y] [list $channel_x $root_y] \
+    [list $channel_x $spine_y] [list $middle_x $spine_y]] $step $boxes]
+  set trunk $count
 
   # two halves, four columns, a buffer beside each pin
   foreach half {{0 1} {2 3}} {
     set half_x [expr {([lindex $xs [lindex $half 0]] + [lindex $xs [lindex $half 1]]) / 2.0}]
-    set half_net [htree_buffer $half_x $spine_y $net]
+    set half_net [repeated_path $net [list [list $middle_x $spine_y] [list $half_x $spine_y]] $step $boxes]
     foreach index $half {
       set column_x [lindex $xs $index]
-      set column_net [htree_buffer $column_x $spine_y $half_net]
+      set column_net [repeated_path $half_net [list [list $half_x $spine_y] [list $column_x $spine_y]] $step $boxes]
       dict for {key pins} $columns {
         if {abs([lindex $pins 0 1] - $column_x) > 1.0} continue
         foreach pin $pins {
           lassign $pin lane x y
           set offset [expr {$y > $spine_y ? -3.0 : 3.0}]
-          set pin_net [htree_buffer $x [expr {$y + $offset}] $column_net]
+          set pin_net [repeated_path $column_net [list [list $column_x $spine_y] [list $x [expr {$y + $offset}]]] $step $boxes]
           set iterm [[$block findInst $lane] findITerm clk_core]
           $iterm disconnect
           $iterm connect $pin_net
@@ -350,6 +424,7 @@ proc lane_htree {lanes root_net} {
       }
     }
   }
-  puts "lane_htree: $count buffers, trunk of $steps"
+  detailed_placement
+  puts "lane_htree: $count buffers, $trunk on the trunk"
   return [[$block findInst lane_clock_0] findITerm A]
 }
