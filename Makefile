@@ -35,7 +35,7 @@ FLOW_COMMON := flow/setup.tcl flow/report.tcl flow/levels.tcl
 LANE := $(BUILD)/soa_lane
 LANE_ORFS_RESULTS := $(LANE)/orfs/results/asap7/soa_lane/base
 
-$(LANE)/synth.stamp: STAMP_VARS = $(RTL_DIR) $(DONT_USE)
+$(LANE)/synth.stamp: private STAMP_VARS = $(RTL_DIR) $(DONT_USE)
 $(LANE)/synth.stamp: $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/soa_lane.mk constraints/soa_lane.func.sdc FORCE
 	$(stamp)
 
@@ -81,9 +81,11 @@ $(LANE)/place.odb: $(LANE)/place.stamp
 lane-place: $(LANE)/place.odb
 
 # lane views for the top, one session a corner
+# STAMP_VARS is private to each stamp that sets it: inherited by the prerequisites, it rewrote their stamps
+# and made the whole chain run again.
 # VIEW_STAGE=cts gives early views from the lane's clock tree, so that the top can go on while the lane routes.
 VIEW_STAGE ?= final
-$(LANE)/views.stamp: STAMP_VARS = $(VIEW_STAGE)
+$(LANE)/views.stamp: private STAMP_VARS = $(VIEW_STAGE)
 $(LANE)/views.stamp: $(LANE)/$(VIEW_STAGE).odb flow/views.tcl constraints/soa_lane.view.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(LANE)/soa_lane.lef: $(LANE)/views.stamp
@@ -108,7 +110,7 @@ lane-check-bad: $(LANE)/place.odb
 TOP := $(BUILD)/icterine_soa
 TOP_ORFS_RESULTS := $(TOP)/orfs/results/asap7/icterine_soa/base
 
-$(TOP)/synth.stamp: STAMP_VARS = $(RTL_DIR) $(DONT_USE)
+$(TOP)/synth.stamp: private STAMP_VARS = $(RTL_DIR) $(DONT_USE)
 $(TOP)/synth.stamp: $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/icterine_soa.mk constraints/icterine_soa.func.sdc FORCE
 	$(stamp)
 

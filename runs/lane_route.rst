@@ -45,10 +45,45 @@ clk_half   hold       -2.2       1
 The clk_half miss is one path from the ``sb_rdata`` input port. The hold figures are at SS, since this
 stage loads the slow corner alone.
 
-Detailed route
---------------
+Detailed route of the first build
+---------------------------------
 
 Violations after each of the first 18 iterations (about 6 minutes each) were 40,600, 13,194, 12,541,
 5,937, 4,601, 3,876, 3,415, 3,185, 2,964, 2,632, 2,253, 1,743, 1,448, 1,178, 1,133, 946, 926 and then
-4,942 as the router changed its rip-up pattern at the 18th. The run had not ended when this record was
-written, so no routed lane, GDS or routed views exist from it.
+4,942 as the router changed its rip-up pattern at the 18th. The run was stopped in its 19th iteration,
+so no routed lane came from it.
+
+Second build (commit 5d48d4e)
+-----------------------------
+
+Runs of ``make lane-grt`` and ``make lane-route`` (8 threads) from a clean build. Changes: SLVT clock
+buffers and ``-repair_clock_nets`` in the tree, global-route adjustments of 0.35 on M2, 0.25 on M3 and
+0.1 on M4 and M5 in place of 0.15 on all, and at most 24 detailed-route iterations.
+
+Stage times: synthesis 213 s, floorplan 22 s, grid 20 s, placement 198 s, tree 27 s, balance and repair
+210 s, hold 70 s, global route 172 s, detailed route, fill and extraction 4,429 s.
+
+=========  =======  =========  ==========  =========
+clock      sinks    min (ps)   mean (ps)   max (ps)
+=========  =======  =========  ==========  =========
+clk_core   13,043   29.7       401.3       441.3
+clk_half   1,962    404.7      411.7       421.7
+=========  =======  =========  ==========  =========
+
+The tree stage's own clk_core tree came to 244 ps, and clk_half 403 ps through the divider register
+(71 ps), an INVx1 (49 ps), the clock mux (69 ps) and the tree builder's delay buffers; the balance stage
+delayed clk_core by five buffers to meet it. At FF the two clocks part again: clk_core 254.7 ps mean and
+clk_half 217.2 ps. Hold repair found 1,317 endpoints and inserted 1,385 hold buffers.
+
+Global route: the first try with 0.4, 0.3 and 0.15 overflowed by 21 on M4 and M5 at 25% and 19% use;
+with 0.35, 0.25 and 0.1 it has no overflow, at 54.8% on M2, 54.4% on M3, 21.0% on M4 and 14.1% on M5
+(15.4% and 10.4% on M4 and M5 in the first build), and 741,837 um of wire. SS slack after it: setup
++9.4 ps (clk_core) and +0.1 ps (clk_half), hold +6.3 and -14.4 ps (one path).
+
+Detailed route: 32,775 violations after the first iteration, then 2,580, 1,785, 1,393 and so on to 369
+at the 10th, 72 at the 20th and 47 at the 24th, where the run stops (66 minutes). The 47 are 21
+end-of-line keep-outs, 9 shorts, 9 metal spacings, 5 end-of-line spacings and 3 cut spacings, all but two
+in one spot about 48 um from the west end, just above the pin band (``route.drc.rpt``). A second run of
+the router on the routed database took 14 minutes for its first four iterations and left 46, so it was
+stopped and is not part of the flow. Timing on extracted parasitics at SS: setup +121.5 ps (clk_core) and
++121.4 ps (clk_half), hold -18.0 ps (three endpoints) and -8.9 ps (one).

@@ -1,6 +1,9 @@
 Top clock tree
 ==============
 
+First tree (commit 2fa1b33)
+---------------------------
+
 Run of ``make top-cts`` (6 threads) on commit 2fa1b33, with the lane's views from its hold stage
 (``VIEW_STAGE=hold``). Figures are from ``build/flow/icterine_soa/cts.latency.rpt``, ``cts.timing.rpt``
 and ``cts.log``. Placement took 700 s, the tree 21 s and balance and repair 447 s.
@@ -58,3 +61,71 @@ runs/pictures/soa_lane_grt.png.
 
 In the picture the top's own cells crowd the middle of the spine between the SRAM columns of the two
 middle lanes, where the crossbar, the regression engine and most of the 7,786 hold buffers sit.
+
+Second tree (commits 5d48d4e and ce2ac29)
+-----------------------------------------
+
+Runs of ``make top-cts`` and ``make top-grt`` (6 threads) from a clean build, with the lane's views from
+its hold stage (``VIEW_STAGE=hold``) and the lane's tree of this build (balanced at 401.3 ps at SS, the
+clk_half branch through the divider setting it; the lane's own clk_core tree is 244 ps before balance).
+The tree is built of SLVT buffers with ``-repair_clock_nets``. Placement took 783 s, the tree 25 s,
+balance and repair 495 s, hold 82 s and global route 327 s.
+
+Three trees were tried on the same placement and judged from the lane pin arrival at SS after the tree
+stage (``report_checks`` to ``u_lane0/xbar_rdata[*]``, placement parasitics, M5 clock wires):
+
+=====================================================  ==================  ==========================
+lane trunk                                             lane pin (ps)       note
+=====================================================  ==================  ==========================
+buffers on the straight line from root to spine,        478                four trunk buffers fell on
+branch points, SLVT                                                         the north lane and were
+                                                                            legalized under it
+repeaters every 45 um where no macro stands             596                the clock mux drove the
+                                                                            176 um channel wire itself
+                                                                            (37 fF, 287 ps slew)
+BUFx24 beside the root, repeaters every 100 um          447                kept (19 buffers)
+=====================================================  ==================  ==========================
+
+A BUFx16f stage every 45 um on M5 took 26 ps, slower than an unrepeated 100 um wire. The 176 um through
+the middle channel, which holds no cells, is one wire in every version.
+
+Each SRAM now has a clock buffer of its own beside its pin, fed from the input of the nearest leaf buffer
+of its clock. In the first tree ``u_cb4`` hung on a level-3 net of 134 fF with a 628 ps slew at its pin.
+
+After balancing (19 rounds) the groups meet at about 880 ps:
+
+=========  =======  =========  ==========  =========
+clock      sinks    min (ps)   mean (ps)   max (ps)
+=========  =======  =========  ==========  =========
+clk_core   2,043    52.2       882.3       1,461.5
+clk_half   1,138    847.7      875.5       1,025.2
+clk_qtr    2,550    874.6      888.1       1,217.8
+pclk       1,185    205.4      207.6       209.2
+=========  =======  =========  ==========  =========
+
+The minimum of clk_core is the divider registers, clocked from the root on purpose. Over all registers
+reached by the family, 5,546 of 5,758 clock pins lie within 50 ps of the median (941.7 ps); 195 lie 100 to
+200 ps late, most of them crossbar registers behind ``clkbuf_leaf_29`` to ``_40``, which the tree
+builder reaches through long wires (``wire7950``, 112 ps), and a few lockup latches are later still.
+
+Hold repair at FF found 1,865 endpoints and inserted 3,039 hold buffers (7,786 on the first tree).
+Global route has no overflow (13.0% of the resources used, 2,157,856 um of wire). Slack at SS after it:
+
+=========  =========  ==========  ==========
+clock      check      WNS (ps)    failing
+=========  =========  ==========  ==========
+clk_core   setup      -408.0      235
+clk_core   hold       -490.6      257
+clk_half   setup      -553.7      843
+clk_qtr    setup      -1,560.5    401
+clk_qtr    hold       -1.6        1
+=========  =========  ==========  ==========
+
+The worst setup paths start at the lane macros. The lane's slow view gives ``reg_cross_q[0]`` a
+clock-to-output of 980 ps from its clk_core pin, where the lane's own constraints allow about 767 ps
+(its mean clk_half arrival of 411 ps plus 40% of the clk_core period); through the regression engine's
+input logic (1,666 ps to ``u_regression/u_cordic/stage[54]``) the path misses its one clk_core period to
+clk_qtr by 1,560 ps. Why the view's arc is 213 ps longer than the lane's budget was not traced; the view
+is written with ``test_mode`` high, which puts the clk_half registers on the clk_core pin through the
+clock mux. The worst hold at SS is a scan path from a divider register (clocked at 48 ps) to the next
+chain flop (1,085 ps), which hold repair covered at FF only.
