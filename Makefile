@@ -170,16 +170,10 @@ $(1)/route.stamp: $(1)/grt.odb flow/route.tcl constraints/$(2).func.sdc $$(FLOW_
 $(1)/route.odb: $(1)/route.stamp
 	$$(call openroad_stage,$(2),route,route.tcl,slow)
 
-# The ECO stage routes again the nets that the detailed route left with violations.
-$(1)/route_eco.stamp: $(1)/route.odb flow/route_eco.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
-	$$(stamp)
-$(1)/route_eco.odb: $(1)/route_eco.stamp
-	$$(call openroad_stage,$(2),route_eco,route_eco.tcl,slow)
-
-$(1)/final.gds: $(1)/route_eco.odb flow/gds.sh $(3)
-	cp $(1)/route_eco.odb $(1)/final.odb
-	cp $(1)/route_eco.def $(1)/final.def
-	cp $(1)/route_eco.v $(1)/final.v
+$(1)/final.gds: $(1)/route.odb flow/gds.sh $(3)
+	cp $(1)/route.odb $(1)/final.odb
+	cp $(1)/route.def $(1)/final.def
+	cp $(1)/route.v $(1)/final.v
 	flow/gds.sh $(2) $(1) $(3)
 $(1)/final.odb: $(1)/final.gds
 endef
@@ -188,18 +182,16 @@ $(eval $(call late_stages,$(LANE),soa_lane,))
 $(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/cts.latency.rpt))
 $(LANE)/cts.latency.rpt: $(LANE)/cts.odb
 
-.PHONY: lane-cts lane-hold lane-grt lane-route lane-route-eco lane-gds top-cts top-hold top-grt top-route top-route-eco top-gds
+.PHONY: lane-cts lane-hold lane-grt lane-route lane-gds top-cts top-hold top-grt top-route top-gds
 lane-cts: $(LANE)/cts.odb
 lane-hold: $(LANE)/hold.odb
 lane-grt: $(LANE)/grt.odb
 lane-route: $(LANE)/route.odb
-lane-route-eco: $(LANE)/route_eco.odb
 lane-gds: $(LANE)/final.gds
 top-cts: $(TOP)/cts.odb
 top-hold: $(TOP)/hold.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
-top-route-eco: $(TOP)/route_eco.odb
 top-gds: $(TOP)/final.gds
 
 clean-flow:

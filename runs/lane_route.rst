@@ -85,5 +85,8 @@ at the 10th, 72 at the 20th and 47 at the 24th, where the run stops (66 minutes)
 end-of-line keep-outs, 9 shorts, 9 metal spacings, 5 end-of-line spacings and 3 cut spacings, all but two
 in one spot about 48 um from the west end, just above the pin band (``route.drc.rpt``). A second run of
 the router on the routed database took 14 minutes for its first four iterations and left 46, so it was
-stopped and is not part of the flow. Timing on extracted parasitics at SS: setup +121.5 ps (clk_core) and
+stopped and is not part of the flow. An ECO that took the wires off the 35 signal nets named in the
+report and routed them again (4 threads) came to 764, 395, 325, 309 and 301 violations in its first five
+iterations, more than it started from, and was stopped as well; the flow keeps the routed database as it
+is, and the 47 violations stand. Timing on extracted parasitics at SS: setup +121.5 ps (clk_core) and
 +121.4 ps (clk_half), hold -18.0 ps (three endpoints) and -8.9 ps (one).
