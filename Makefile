@@ -271,8 +271,8 @@ flat-timing:
 	for corner in slow fast; do \
 	  CORNER=$$corner TOP_NETLIST=$(SIGNOFF_OUT)/icterine_soa/layout/final.v \
 	  LANE_NETLIST=$(SIGNOFF_OUT)/soa_lane/layout/final.v \
-	  TOP_SPEF=$(SIGNOFF_OUT)/icterine_soa/parasitics/$$corner.spef \
-	  LANE_SPEF=$(SIGNOFF_OUT)/soa_lane/parasitics/$$corner.spef \
+	  TOP_SPEF=$(SIGNOFF_OUT)/icterine_soa/parasitics/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
+	  LANE_SPEF=$(SIGNOFF_OUT)/soa_lane/parasitics/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
 	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$$corner.rpt 2>&1 || status=1; \
 	  $(SUMMARY) $(CHECKS)/flat_timing_$$corner.rpt; \
 	done; \
@@ -283,12 +283,12 @@ clock-report:
 	@mkdir -p $(CHECKS); status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$corner DESIGN=$(TOP)/final.odb LANE_LIB=$(LANE)/soa_lane_$$corner.lib \
-	  SPEF=$(SIGNOFF_OUT)/icterine_soa/parasitics/$$corner.spef \
+	  SPEF=$(SIGNOFF_OUT)/icterine_soa/parasitics/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
 	  $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_top_$$corner.rpt 2>&1 || status=1; \
 	  $(SUMMARY) $(CHECKS)/clock_top_$$corner.rpt; \
 	  pin=$$(sed -n "s/^FIGURE clock_$${corner}_lane_pin_max_ps //p" $(CHECKS)/clock_top_$$corner.rpt); \
 	  CORNER=$$corner DESIGN=$(LANE)/final.odb LANE_PIN_PS=$${pin:?no lane clock pin arrival at the top} \
-	  SPEF=$(SIGNOFF_OUT)/soa_lane/parasitics/$$corner.spef \
+	  SPEF=$(SIGNOFF_OUT)/soa_lane/parasitics/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
 	  $(OPENROAD) scripts/clock_report.tcl > $(CHECKS)/clock_lane_$$corner.rpt 2>&1 || status=1; \
 	  $(SUMMARY) $(CHECKS)/clock_lane_$$corner.rpt; \
 	done; \

@@ -1,4 +1,4 @@
-# usage: CORNER=slow DESIGN=build/flow/soa_lane/cts.odb [SPEF=lane/parasitics/slow.spef] [LANE_PIN_PS=250]
+# usage: CORNER=slow DESIGN=build/flow/soa_lane/cts.odb [SPEF=lane/parasitics/SS.spef] [LANE_PIN_PS=250]
 #   openroad -no_splash -exit scripts/clock_report.tcl
 # At the top, LANE_LIB names the lane's Liberty view for the corner. LANE_PIN_PS, the latest arrival at
 # the lane clock pins from the top's report, is added to the lane's insertion delays.

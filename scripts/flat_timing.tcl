@@ -1,5 +1,5 @@
 # usage: CORNER=slow TOP_NETLIST=top/layout/final.v LANE_NETLIST=lane/layout/final.v
-#   TOP_SPEF=top/parasitics/slow.spef LANE_SPEF=lane/parasitics/slow.spef sta -no_splash -exit scripts/flat_timing.tcl
+#   TOP_SPEF=top/parasitics/SS.spef LANE_SPEF=lane/parasitics/SS.spef sta -no_splash -exit scripts/flat_timing.tcl
 # DEVELOPMENT=1 allows a run without SPEF and with ideal clocks, on netlists written before the clock tree.
 set corner $::env(CORNER)
 set development [expr {[info exists ::env(DEVELOPMENT)] && $::env(DEVELOPMENT)}]
