@@ -102,12 +102,14 @@ Findings on the plan
      - One sink target of 560 ps from the port for all three family clocks at
        both levels. The lane's clk_half tree is shorter by the divider's
        delay.
-     - the project's skew script, per lane, per domain and at crossing
-       registers, at both corners, which has not run on a routed design. The
-       lane's tree stage gives clk_core a mean of 434.3 ps and clk_half 440.5
-       ps at SS (runs/lane_route.rst). The top's tree stage gives means of
-       945 to 947 ps and a clk_core maximum of 1,625 ps (runs/top_cts.rst),
-       over the 595 ps and 714 ps limits. Open.
+     - the project's skew scripts on the routed levels (runs/signoff.rst). The
+       lane's balance stage meets clk_core and clk_half at 401.3 and 411.7 ps
+       at SS, set by the clk_half branch through the divider
+       (runs/lane_route.rst); sign-off reads mean arrivals of 413 and 467 ps.
+       The top's lane pins arrive at 447 ps, so its groups meet at about
+       880 ps (runs/top_cts.rst), over the 595 ps and 714 ps limits, and
+       flat timing at SS gives 365.6 ps of skew across the hierarchy against
+       100 ps. Open.
    * - DR9
      - high
      - The lane's registers and multipliers alone need at least 4,600 um2 of
@@ -127,10 +129,13 @@ Findings on the plan
      - The SRAM clock pins hang on the register tree after clock tree
        synthesis, up to 40 ps early. Hold buffers are counted apart, and the
        spine's pin channels are sized to hold them.
-     - the hold buffer count after the top's clock tree and hold repair,
-       recorded with the runs. The lane's hold stage inserted 1,451 (runs/lane_route.rst).
-       The top's hold stage had not given a count when the records were
-       written. Open.
+     - the hold buffer count after the top's clock tree and hold repair
+       (scripts/hold_buffers.tcl on the routed top): 3,039 hold buffers, 491
+       of them at SRAM inputs and none over five an input, where the first
+       tree needed 7,786. Each SRAM is clocked by a buffer of its own beside
+       its pin, fed from the nearest leaf's input (runs/top_cts.rst). The
+       lane's hold stage inserted 1,385 (runs/lane_route.rst). Met for the
+       count; the SRAMs' clock lead has not been measured against 40 ps.
    * - DR11
      - medium
      - At about 1.5 W/mm2 and with each bump modelled as a single point, the
@@ -138,8 +143,10 @@ Findings on the plan
        used about 0.2% of its 1.0%.
      - The 3% is shared as 0.5% in the lane and 2.5% at the top. Each bump is
        given to sign-off as points on the M9 straps under its pad.
-     - sign-off IR at both levels, which needs routed GDS at both levels and
-       has not run. Open.
+     - sign-off IR at both levels on the routed GDS (runs/signoff.rst): the
+       lane drops 0.39% (2.7 mV) against 0.5%, and the top 5.34% on VDD and
+       5.37% on VSS against 2.5%, worst over the east lanes (u_lane7,
+       u_lane3), with the bumps as points on the M9 straps. Open at the top.
 
 Findings on the fixed plan
 --------------------------
