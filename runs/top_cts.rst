@@ -129,3 +129,12 @@ clk_qtr by 1,560 ps. Why the view's arc is 213 ps longer than the lane's budget 
 is written with ``test_mode`` high, which puts the clk_half registers on the clk_core pin through the
 clock mux. The worst hold at SS is a scan path from a divider register (clocked at 48 ps) to the next
 chain flop (1,085 ps), which hold repair covered at FF only.
+
+Routed (``make top-route``, 6 threads, 3,732 s): 29,936 violations after the first iteration and none
+after the last, with no overflow before it. On the routed top with sign-off's extracted parasitics
+(scripts/clock_report.tcl), the lane pins arrive at 359.8 to 390.6 ps at SS, not the 447 ps that the
+placement estimate with M5 clock wires gave, while the top's clk_core registers sit at 979.7 ps mean
+(885.8 to 1,405.5 ps). The balance made on estimates thus leaves the lanes' registers (808.7 to 881.8 ps
+from the top's port) about 150 ps ahead of the top's, which flat timing sees as 365.6 ps of skew across
+the hierarchy at SS. The SRAM clock pins arrive at 912.6 to 1,123.9 ps at SS. A balance stage that
+reads global-route parasitics, or that allows for the estimate's error on the trunk, is the next step.
