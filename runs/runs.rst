@@ -14,7 +14,12 @@ lane, aecaf45       place           +4.4      0          +4.3                   
 top, 15:47 RTL      place (failed)  -962                             14%                 13,200
 top, 19cae23        place           -616.8    -4.1       -9.1                            9,665
 top, ad746c4        place           +34.6     0          -8.9                            9,665
+lane, 5d48d4e       route           -15.4     -0.12      -411        0          47       15,170
+top, ce2ac29        route           -1,303    -289.1     -1,625      0          0 (2)    11,343
 =================== =============== ========= ========== =========== ========== ======== ==========
 
-WNS is the worst setup slack of any clock at SS, hold the worst at FF, both at placement with ideal clocks.
-The records are lane_place.rst, top_place.rst and taps_sizing.rst.
+For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
+placement with ideal clocks. For the routed rows, WNS, TNS and hold are the full sign-off run's worst over
+modes and corners (hold in shift mode at SS), overflow is that of global route, and DRC is the router's
+count, with the deck's markers in brackets. The records are lane_place.rst, top_place.rst,
+taps_sizing.rst, lane_route.rst, top_cts.rst and signoff.rst.
