@@ -81,7 +81,7 @@ top clk_half, clk_qtr insertion max at SS       1,052.4, 1,037.3 ps          714
 lane clk_core, clk_half from the top port, SS   881.8, 918.4 ps max          595, 714 ps
 lane pin arrival at SS                          359.8 to 390.6 ps
 SRAM clock pin arrival at SS                    912.6 to 1,123.9 ps
-top skew clk_core / clk_half / clk_qtr, SS      519.7 / 147.0 / 154.2 ps    100 ps
+top skew clk_core / clk_half / clk_qtr, SS      519.7, 147.0, 154.2 ps       100 ps
 lane SLVT share                                 34.56%                       28%
 top SLVT share                                  13.18%                       28%
 lane utilization (routed)                       64.79%                       at least 61%
