@@ -225,19 +225,21 @@ ci-early: lane-place top-synth
 
 # full sign-off, outside CI
 # Every level is built to GDS from the committed files, then signed off, the lane first because the top's
-# levels check reads the lane's run. The project's own checks follow. A failing step does not stop the
-# others, and the target fails at the end if any did.
+# levels check reads the lane's run. The lane's run goes side by side with the top's build, which waits
+# for the routed lane's views anyway. The project's own checks follow. A failing step does not stop the
+# others, and the target fails at the end if any did. Each run records its figures in runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top own-checks
 
 signoff:
 	@status=0; \
-	for step in signoff-lane signoff-top own-checks; do \
+	$(MAKE) -k -j2 signoff-lane top-gds || { echo "make signoff: the lane's run or the top's build failed"; status=1; }; \
+	for step in signoff-top own-checks; do \
 	  $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
 signoff-lane: $(LANE)/final.gds $(LANE)/soa_lane.lef
-	signoff run signoff/soa_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/soa_lane
+	signoff run signoff/soa_lane.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/soa_lane
 
 # scan shift through every chain of the routed netlists, and the same on a copy with two chains crossed
 .PHONY: scan-sim scan-sim-bad
@@ -249,7 +251,7 @@ scan-sim-bad: $(LANE)/final.gds
 	tests/scan/bad.sh
 
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/icterine_soa.toml -j $(THREADS) --out $(SIGNOFF_OUT)/icterine_soa
+	signoff run signoff/icterine_soa.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/icterine_soa
 
 # project checks
 # Each check runs at both corners where it times, on the flow's final databases and on sign-off's netlists
