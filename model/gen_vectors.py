@@ -27,6 +27,11 @@ HOLD_D_INT = 2
 # full-scale captures: a chirp held with corrections that line its subbands up, and a constant
 CHIRP_PORT = 6
 CHIRP_WINDOW = 8
+CHIRP_TURN = 1.25 * math.pi
+# the chirp again, turned so that the Q sums of stage 2 of the inverse transform saturate low in 30
+# blocks while stage 3 and the output stay in range, held on another port
+BRIGHT_PORT = 2
+BRIGHT_TURN = 0.8125 * math.pi
 # delay, gain in dB, carrier phase of the captures with a strong tone in subband 7
 TONE_CHANNELS = [
     (-1.5, 2.0, 0.7), (2.5, -3.0, 0.7), (0.75, 1.0, 0.7), (-3.25, 4.0, 0.7),
@@ -69,14 +74,14 @@ def chirp_capture():
     return soa_model.pack_capture(re_part, im_part, re_part, im_part)
 
 
-def chirp_entries(beats, taps):
+def chirp_entries(beats, taps, offset=CHIRP_TURN):
     # every subband of one window is turned to the same phase at the largest gain, so the
     # inverse transform adds them up and saturates in its last two stages
     ref_re, ref_im, _, _ = soa_model.unpack_capture(beats)
     x_re, x_im = soa_model.analysis_window(ref_re, ref_im, CHIRP_WINDOW, taps)
     entries = []
     for k in range(soa_model.PATHS):
-        turn = cmath.exp(-1j * (cmath.phase(complex(x_re[k], x_im[k])) + 1.25 * math.pi))
+        turn = cmath.exp(-1j * (cmath.phase(complex(x_re[k], x_im[k])) + offset))
         c_re = max(-32768, min(32767, int(round(32767 * turn.real))))
         c_im = max(-32768, min(32767, int(round(32767 * turn.imag))))
         entries.append(((c_im & 0xFFFF) << 16) | (c_re & 0xFFFF))
@@ -111,7 +116,9 @@ def stress_set(taps):
     captures = [(chirp, CHIRP_PORT, entries), (constant_capture(), 0, None)]
     for index, (delay, gain_db, phase) in enumerate(TONE_CHANNELS):
         captures.append((tone_capture(rng, delay, gain_db, phase), index % PORTS, None))
-    return captures, entries
+    bright = chirp_entries(chirp, taps, BRIGHT_TURN)
+    captures.append((chirp, BRIGHT_PORT, bright))
+    return captures, entries + bright
 
 
 def hex_lines(values, digits):
@@ -222,11 +229,15 @@ def main():
         "Observation: gain and carrier phase applied to the reference delayed by FFT interpolation, plus white",
         "noise 40 dB below the signal.",
         "",
-        "Ten stress captures follow in stress_cap.hex. Capture 0 is a chirp of period 16 at full scale on",
-        "port %d, aligned with the entries of stress_entries.hex, which the bench holds for that port, so the" % CHIRP_PORT,
-        "inverse transform and the synthesis saturate. Capture 1 is constant at -2048, so the synthesized",
+        "Eleven stress captures follow in stress_cap.hex. Capture 0 is a chirp of period 16 at full scale on",
+        "port %d, aligned with the first 16 entries of stress_entries.hex, which the bench holds for that port," % CHIRP_PORT,
+        "so the inverse transform and the synthesis saturate. Capture 1 is constant at -2048, so the synthesized",
         "observation saturates with the engine's own corrections. Captures 2 to 9 add a tone of amplitude %d" % TONE_AMPLITUDE,
         "at the centre of subband 7 to the noise, which makes subband 7 the largest of the correlator sums.",
+        "Capture 10 is the chirp again on port %d, held with the second 16 entries of stress_entries.hex," % BRIGHT_PORT,
+        "which turn its subbands so that the Q sums of stage 2 of the inverse transform saturate low in 30",
+        "blocks while stage 3 and the output stay in range. Its synthesized Q samples also saturate low in",
+        "word lanes 0, 3, 4 and 5 of the SB bank.",
         "",
         "Beyond the bench files, the model's intermediate results are given for debugging:",
         "exp_entries.hex   TBL entries of every capture (16 per capture, subband order)",

@@ -7,9 +7,10 @@ module soa_tb;
   localparam int NBEATS = (512 - 16 * TAPS) / 4;
   localparam int CAP_BEATS = 128;
   localparam int HOLD_SLOT = NCAP;
-  localparam int NSTRESS = 10;
+  localparam int NSTRESS = 11;
   localparam int STRESS_SLOT = NCAP + 1;
   localparam int NSLOT = NCAP + 1 + NSTRESS;
+  localparam int BRIGHT_SLOT = NSLOT - 1;
   localparam string VECTORS = "tests/cases/vectors/";
 
   localparam real HALF_SKEW = 0.15;
@@ -82,7 +83,7 @@ module soa_tb;
   logic [31:0] channel_mem [NCAP];
   logic [31:0] gain_mdb_mem [NCAP];
   logic [63:0] hold_entries [16];
-  logic [63:0] stress_entries [16];
+  logic [63:0] stress_entries [32];
   logic [31:0] meta [3];
 
   string test_name = "workload";
@@ -99,7 +100,7 @@ module soa_tb;
     tid_mem[HOLD_SLOT] = '1;
     status_mem[HOLD_SLOT] = '1;
     hold_entries[15] = '1;
-    stress_entries[15] = '1;
+    stress_entries[31] = '1;
     tid_mem[NSLOT - 1] = '1;
     status_mem[NSLOT - 1] = '1;
     packet_mem[STRESS_SLOT * NBEATS - 1] = '1;
@@ -133,7 +134,7 @@ module soa_tb;
                      meta[0], meta[1], meta[2], NCAP, TAPS, NBEATS));
     if (&tid_mem[HOLD_SLOT] || &status_mem[HOLD_SLOT] || &hold_entries[15] || &packet_mem[NSLOT * NBEATS - 1]
         || &cap_mem[NSLOT * CAP_BEATS - 1] || &gain_mdb_mem[NCAP - 1] || &channel_mem[NCAP - 1]
-        || &stress_entries[15] || &tid_mem[NSLOT - 1] || &status_mem[NSLOT - 1]
+        || &stress_entries[31] || &tid_mem[NSLOT - 1] || &status_mem[NSLOT - 1]
         || &packet_mem[STRESS_SLOT * NBEATS - 1] || &cap_mem[STRESS_SLOT * CAP_BEATS - 1])
       fail({"vector files missing or short in ", VECTORS});
   endtask
@@ -449,21 +450,22 @@ module soa_tb;
     apb_read(REG_TBL_HI, entry[63:32]);
   endtask
 
-  task automatic write_staging(bit stress = 1'b0);
+  // stress sets 0 and 1 are the two chirp alignments
+  task automatic write_staging(bit stress = 1'b0, int set = 0);
     logic [63:0] entry;
     for (int k = 0; k < 16; k++) begin
-      entry = stress ? stress_entries[k] : hold_entries[k];
+      entry = stress ? stress_entries[16 * set + k] : hold_entries[k];
       apb_write(REG_STAGE_IDX, k);
       apb_write(REG_STAGE_LO, entry[31:0]);
       apb_write(REG_STAGE_HI, entry[63:32]);
     end
   endtask
 
-  task automatic check_table(int port, bit stress = 1'b0);
+  task automatic check_table(int port, bit stress = 1'b0, int set = 0);
     logic [63:0] entry;
     logic [63:0] want;
     for (int k = 0; k < 16; k++) begin
-      want = stress ? stress_entries[k] : hold_entries[k];
+      want = stress ? stress_entries[16 * set + k] : hold_entries[k];
       read_table(16 * port + k, entry);
       if (entry !== want)
         fail($sformatf("TBL[%0d] reads 0x%016h, written 0x%016h", 16 * port + k, entry, want));
@@ -763,6 +765,7 @@ module soa_tb;
   // the chirp's corrections held on its port, then one full-scale capture in each lane
   task automatic run_fullscale();
     int chirp_port = port_of(STRESS_SLOT);
+    int bright_port = port_of(BRIGHT_SLOT);
     start_traffic_run();
     apb_write(REG_HOLD, 32'(1 << chirp_port));
     write_staging(1'b1);
@@ -783,11 +786,25 @@ module soa_tb;
 
     // subband 7 carries the largest correlation, so it sets the weight scale of the fit
     apb_write(REG_HOLD, 32'h0);
-    for (int i = 2; i < NSTRESS; i++)
+    for (int i = 2; i < NSTRESS - 1; i++)
       send_capture(STRESS_SLOT + i, port_of(STRESS_SLOT + i));
     drain();
-    for (int i = 2; i < NSTRESS; i++)
+    for (int i = 2; i < NSTRESS - 1; i++)
       check_status(STRESS_SLOT + i);
+
+    // The chirp turned once more saturates the inverse transform low in stage 2 only, and its
+    // synthesized Q saturates low in several word lanes. All lanes are free, so the eight copies
+    // go to lanes 0 to 7 in turn.
+    apb_write(REG_HOLD, 32'(1 << bright_port));
+    write_staging(1'b1, 1);
+    apb_write(REG_COMMIT, 32'h100 | bright_port);
+    wait_int_status(INT_COMMIT_DONE, 50);
+    apb_write(REG_INT_STATUS, INT_COMMIT_DONE);
+    for (int lane = 0; lane < 8; lane++)
+      send_capture(BRIGHT_SLOT, bright_port);
+    drain();
+    check_status(BRIGHT_SLOT);
+    check_table(bright_port, 1'b1, 1);
   endtask
 
   // Packets held back until every lane and bank is full leave one per 224 core cycles, faster
