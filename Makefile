@@ -54,7 +54,7 @@ picture_lefs = $(if $(filter icterine_soa,$(1)),$(PLATFORM_LEF)/fakeram_256x128.
 comma := ,
 
 define openroad_stage
-	cd $(PROJECT_ROOT) && LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) $(if $(4),CORNER=$(4)) \
+	cd $(PROJECT_ROOT) && LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) $(if $(4),CORNER=$(4)) $(if $(5),MODE=$(5)) \
 	/usr/bin/time -f "$(2) %e s" -o $(BUILD)/$(1)/$(2).time \
 	$(OPENROAD) -log $(BUILD)/$(1)/$(2).log flow/$(3)
 	! grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(BUILD)/$(1)/$(2).log
@@ -155,12 +155,13 @@ $(1)/cts.odb: $(1)/cts.stamp
 	$$(call openroad_stage,$(2),cts_tree,cts.tcl,slow)
 	$$(call openroad_stage,$(2),cts,balance.tcl,slow)
 
-$(1)/hold.stamp: $(1)/cts.odb flow/hold.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
+$(1)/hold.stamp: $(1)/cts.odb flow/hold.tcl constraints/$(2).func.sdc constraints/$(2).shift.sdc $$(FLOW_COMMON) FORCE
 	$$(stamp)
 $(1)/hold.odb: $(1)/hold.stamp
-	$$(call openroad_stage,$(2),hold,hold.tcl,fast)
+	$$(call openroad_stage,$(2),hold_func,hold.tcl,fast,func)
+	$$(call openroad_stage,$(2),hold,hold.tcl,fast,shift)
 
-$(1)/grt.stamp: $(1)/hold.odb flow/grt.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
+$(1)/grt.stamp: $(1)/hold.odb flow/grt.tcl flow/vt.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
 	$$(stamp)
 $(1)/grt.odb: $(1)/grt.stamp
 	$$(call openroad_stage,$(2),grt,grt.tcl,slow)

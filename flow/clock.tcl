@@ -139,6 +139,45 @@ proc divider_flops {muxes} {
   return $found
 }
 
+# divider bypass pins
+# In shift mode each divided clock passes its mux's bypass input. Left on the root's tree, that input became
+# a leaf, and the divided trees shifted 490 ps (lane) and 1,070 ps (top) after the root's registers. The pin
+# is clocked from the root net instead, as the divider registers are, so that both modes see the same tree.
+proc mux_bypass_pins {muxes} {
+  set found {}
+  foreach mux $muxes {
+    set iterm [[[ord::get_db_block] findInst $mux] findITerm B1]
+    if {[$iterm getNet] eq "NULL"} { error "mux_bypass_pins: $mux/B1 is not connected" }
+    lappend found [list $iterm [$iterm getNet]]
+  }
+  return $found
+}
+
+# In shift mode the divided trees start at the bypass pin, and in the functional mode at the divider
+# register, one clock-to-output and an inverter later. The bypass pin is delayed by as much at the slow
+# corner, so that clk_half does not shift 60 ps ahead of clk_core and break hold between them.
+proc match_bypass {muxes} {
+  set block [ord::get_db_block]
+  foreach mux $muxes {
+    set iterm [[$block findInst $mux] findITerm B1]
+    set step 0.0
+    set matched 0
+    for {set round 0} {$round < 20 && !$matched} {incr round} {
+      estimate_parasitics -placement
+      set divided [get_property [get_pins $mux/A1] arrival_max_rise]
+      set bypass [get_property [get_pins $mux/B1] arrival_max_rise]
+      puts [format "match_bypass: %s divided %.1f ps, bypass %.1f ps" $mux $divided $bypass]
+      if {$divided - $bypass <= max(4.0, $step / 2.0)} {
+        set matched 1
+      } else {
+        delay_tree [string map {/ _} $mux]_bypass [$iterm getNet] [list $iterm]
+        set step [expr {[get_property [get_pins $mux/B1] arrival_max_rise] - $bypass}]
+      }
+    }
+    if {!$matched} { error "match_bypass: $mux not matched after 20 buffers" }
+  }
+}
+
 proc detach {items} {
   foreach item $items { [lindex $item 0] disconnect }
 }

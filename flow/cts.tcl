@@ -14,9 +14,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 if {$level eq "soa_lane"} {
   place_beside_pin clk_core u_div/*
   set dividers [divider_flops u_div/u_half_mux/u_mux]
+  lappend dividers {*}[mux_bypass_pins u_div/u_half_mux/u_mux]
 } else {
   place_beside_pin clk_core u_clkrst/*
   set dividers [divider_flops {u_clkrst/u_half_mux/u_mux u_clkrst/u_qtr_mux/u_mux}]
+  lappend dividers {*}[mux_bypass_pins {u_clkrst/u_half_mux/u_mux u_clkrst/u_qtr_mux/u_mux}]
   set memory_clocks [detach_memory_clocks]
   set lanes [lmap index {0 1 2 3 4 5 6 7} {string cat u_lane $index}]
   set lane_pins [lmap lane $lanes {

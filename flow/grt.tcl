@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/report.tcl
+source flow/vt.tcl
 
 read_db $build_dir/hold.odb
 design_ready
@@ -31,6 +32,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt.congestion_incremental.rpt
 global_connect
 estimate_parasitics -global_routing
+
+# Vt recovery
+# The routed lane had 34.6% SLVT cells against the specification's 28%, though most of them had over
+# 200 ps of slack here.
+recover_vt 20 {200 100 60}
 
 timing_report grt
 stage_done grt

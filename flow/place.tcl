@@ -62,6 +62,40 @@ foreach port {test_mode scan_en} {
   input_buffer $port BUFx4_ASAP7_75t_L
 }
 
+# constants
+# Synthesis drives each constant bit through a buffer of its own from one tie cell, and repair leaves a
+# constant net alone: the crossbar's unused write-data bits reached all ten SRAMs with 2.4 ns of slew.
+# The buffers are taken out, and every load then gets a tie cell beside it.
+proc unbuffer_constants {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+      set driver [$input getFirstOutput]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+      set loads [lmap iterm [$output getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]
+      odb::dbInst_destroy $inst
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+  puts "unbuffer_constants: $removed buffers removed"
+}
+unbuffer_constants
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
 # spine repeaters
 # The scan nets of the south lanes run from the north pin band over the north lane row, where no row
 # can take a repair buffer, so each gets a repeater at the north edge of the spine above its lane pin.
@@ -99,11 +133,12 @@ if {$level eq "icterine_soa"} {
 # Repair buffers on the long nets from the north pins first land over the lanes, so an incremental
 # global placement spreads them into rows before legalization.
 estimate_parasitics -placement
-# scan_en reaches every flop and clock gate, and under case analysis it has no slew for repair_design to
-# see, so the case is lifted while the design is repaired and its net gets a buffer tree like any other.
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode reach every flop, clock gate and lane, and under case analysis they have no slew
+# for repair_design to see (test_mode reached the lanes with 3.0 ns), so the case is lifted while the
+# design is repaired and their nets get buffer trees like any other.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$level eq "icterine_soa"} {
   global_placement -incremental -density $density
   estimate_parasitics -placement
