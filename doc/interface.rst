@@ -784,8 +784,10 @@ appear in the module header in the order of this table.
      - clk_half
      - permission to send
 
-``seq_busy``, ``seq_corr_ready`` and ``seq_done`` are low after reset. The
-lane side of any lane port path is at most 40% of the clk_core period (355.6
+``seq_busy``, ``seq_corr_ready`` and ``seq_done`` are low after reset.
+``xbar_req`` and ``aln_tvalid`` are low, and the lane writes no ``SB`` word,
+from at most 12 core cycles after ``rst_n`` falls until the first
+``seq_start``. The lane side of any lane port path is at most 40% of the clk_core period (355.6
 ps), whatever the port's clock.
 
 Crossbar timing
@@ -831,5 +833,5 @@ one clk_half cycle wide.
   capture and starts the synthesis once all 16 have arrived and the reference
   copy has ended. The engine sends the 16th correction 65 clk_qtr cycles after
   it takes the job.
-- The lane raises ``seq_done`` with the last beat of its packet. The sequencer
-  then frees the lane's bank and the lane.
+- The lane raises ``seq_done`` in the clk_half cycle after the last beat of its
+  packet. The sequencer then frees the lane's bank and the lane.

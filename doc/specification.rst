@@ -894,9 +894,9 @@ placed and routed design and have no figure in this document yet.
 
 The testbench runs are listed below. Each run checks the aligned packets bit
 for bit against the reference model, where it sends captures, and stops with a
-failure on any protocol error. All ten runs pass with ``signoff run
-signoff/icterine_soa.toml --only lock,design,bench`` on commit f68535d at 3
-taps.
+failure on any protocol error. All twelve runs pass with ``signoff run
+signoff/icterine_soa.toml --only lock,design,bench,coverage,mutants`` at 3
+taps (runs/mutants.rst, section Stage 2 and window saturation).
 
 .. list-table::
    :header-rows: 1
@@ -929,3 +929,35 @@ taps.
    * - ``apb``
      - all registers, reset values, unlisted addresses, ``TBL`` reads against
        regression traffic
+
+The lane's testbench ``soa_lane_tb`` drives ``soa_lane`` at its pins. The
+capture bank, the crossbar registers, the ``SB`` bank, the sequencer and the
+regression engine are modelled in the bench with the timing of *Icterine-SOA
+interface*, section Lane ports. Every capture that runs to its end is checked
+against the model's sums and packet bit for bit. The bench is an extra bench of the lane's sign-off
+configuration and counts for coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``reset``
+     - outputs during ``rst_n`` and until the first ``seq_start`` (no ``SB``
+       write, no crossbar request), a second divider restart while ``rst_n``
+       is low, and three captures, with the ``SB`` contents after capture 0
+   * - ``early``
+     - one capture started 100 clk_half cycles after the reset and again 1
+       to 12 cycles after it, each compared with the first cycle for cycle
+       (``SB`` accesses, crossbar requests, beats and status outputs)
+   * - ``rst_mid``
+     - ``rst_n`` at nine points of a capture, from its first cycles to the
+       packet, then the same checks as ``reset`` and a capture compared with
+       one after a clean reset
+   * - ``model``
+     - six captures back to back, with the corrections in other orders and
+       after other waits
+   * - ``backpressure``
+     - ``aln_tready`` toggled and held low, and no beat from the second
+       cycle after the permission fell

@@ -62,7 +62,9 @@ set north_lane_y [expr {[um [$core yMax]] - $pin_band - $lane_height}]
 set north_lane_y [expr {floor($north_lane_y / 0.27) * 0.27}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set column [expr {$lane % 4}]
-  set x [expr {$margin + $column * ($lane_width + $channel)}]
+  # place_macro moves a lane onto a 0.144 um grid and rounded the fourth column up, which made that
+  # channel 10.116 um, so each offset is rounded down onto that grid here
+  set x [expr {$margin + floor($column * ($lane_width + $channel) / 0.144) * 0.144}]
   if {$lane < 4} {
     place_macro -macro_name u_lane$lane -location [list $x $north_lane_y] -orientation R0
   } else {
