@@ -16,10 +16,15 @@ top, 19cae23        place           -616.8    -4.1       -9.1                   
 top, ad746c4        place           +34.6     0          -8.9                            9,665
 lane, 5d48d4e       route           -15.4     -0.12      -411        0          47       15,170
 top, ce2ac29        route           -1,303    -289.1     -1,625      0          0 (2)    11,343
+lane, 5695c36       make signoff    -15.4     -0.12      -411        0          47       15,170
+top, 5695c36        make signoff    -1,334.5  -363.3     -1,559      0          0 (2)    11,561
+lane, 1dd141a       route           -109.5    -8.62      -72.6       0          377      15,142
+top, 23f6895        place           -286.9    -10.2
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
 placement with ideal clocks. For the routed rows, WNS, TNS and hold are the full sign-off run's worst over
 modes and corners (hold in shift mode at SS), overflow is that of global route, and DRC is the router's
 count, with the deck's markers in brackets. The records are lane_place.rst, top_place.rst,
-taps_sizing.rst, lane_route.rst, top_cts.rst and signoff.rst.
+taps_sizing.rst, lane_route.rst, top_cts.rst, signoff.rst, make_signoff.rst and shift_clocks.rst. The
+top row of 23f6895 is its placement on the routed lane of 1dd141a, with ideal clocks.

@@ -1,17 +1,34 @@
 name,figure,value
+icterine_soa,bench_capture_interval_cycles,400
+icterine_soa,bench_delay_error_msamples,13
+icterine_soa,bench_gain_error_mdb,20
+icterine_soa,bench_lane_capture_cycles,2716
+icterine_soa,cell_area_um2,11561.4
+icterine_soa,core_area_um2,340701
+icterine_soa,die_area_um2,345764
+icterine_soa,excepted_endpoints,404
+icterine_soa,exceptions,14
+icterine_soa,hold_slack_ns,-1.55927
+icterine_soa,max_delays_ns,14.4445
+icterine_soa,period_ns,0.8889
+icterine_soa,power_mw,553.218
+icterine_soa,setup_slack_ns,-1.33453
+icterine_soa,synth_cells,66386
+icterine_soa,timed_endpoints,41093
+icterine_soa,wire_length_um,2.01125e+06
 soa_lane,bench_capture_interval_cycles,400
 soa_lane,bench_delay_error_msamples,13
 soa_lane,bench_gain_error_mdb,20
 soa_lane,bench_lane_capture_cycles,2716
-soa_lane,cell_area_um2,15170
+soa_lane,cell_area_um2,15142.3
 soa_lane,core_area_um2,23414.1
 soa_lane,die_area_um2,24082.6
 soa_lane,excepted_endpoints,0
 soa_lane,exceptions,4
-soa_lane,hold_slack_ns,-0.41112
+soa_lane,hold_slack_ns,-0.072568
 soa_lane,period_ns,0.8889
-soa_lane,power_mw,54.6449
-soa_lane,setup_slack_ns,-0.015379
+soa_lane,power_mw,52.0984
+soa_lane,setup_slack_ns,-0.109457
 soa_lane,synth_cells,100144
 soa_lane,timed_endpoints,61120
-soa_lane,wire_length_um,562780
+soa_lane,wire_length_um,562809
