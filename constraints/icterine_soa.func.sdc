@@ -114,23 +114,3 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_qtr]
 # The acknowledge and the read data return to pclk the same way.
 set_max_delay -ignore_clock_latency $qtr_period -from [get_clocks clk_qtr] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_qtr] -to [get_clocks pclk]
-
-# lane clk_half ports
-# A lane's timing view relates its clk_half ports to its clk_core pin, because it cannot hold a clock
-# generated inside the lane. Those ports change and are sampled only at clk_half edges, which every lane
-# divider and the family's take on the same core edge after div_start (a lane one core cycle off fails
-# the bench's rst_mid run). Between them and the top's clk_half and clk_qtr registers they therefore have
-# two core periods, as flat timing gives them with each lane's own clk_half. Flat timing launches and
-# captures these paths on clk_half_lane0 to clk_half_lane7, which these exceptions do not name.
-set lane_half_outputs {}
-set lane_half_inputs {}
-foreach port {sb_ce sb_we sb_addr[*] sb_wdata[*] seq_busy seq_corr_ready seq_done reg_cross_i[*] reg_cross_q[*] reg_power[*] aln_tdata[*] aln_tlast aln_tvalid} {
-  lappend lane_half_outputs {*}[get_pins u_lane*/$port]
-}
-foreach port {sb_rdata[*] seq_start seq_tag[*] seq_corr_valid seq_corr_idx[*] seq_corr_data[*] reg_idx[*] aln_tready} {
-  lappend lane_half_inputs {*}[get_pins u_lane*/$port]
-}
-set_multicycle_path -setup 2 -start -from [get_clocks clk_core] -through $lane_half_outputs -to [get_clocks {clk_half clk_qtr}]
-set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -through $lane_half_outputs -to [get_clocks {clk_half clk_qtr}]
-set_multicycle_path -setup 2 -end -from [get_clocks {clk_half clk_qtr}] -through $lane_half_inputs -to [get_clocks clk_core]
-set_multicycle_path -hold 1 -end -from [get_clocks {clk_half clk_qtr}] -through $lane_half_inputs -to [get_clocks clk_core]
