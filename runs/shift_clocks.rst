@@ -120,4 +120,7 @@ traced.
 Top, placed on the routed lane's views with the lane ports' exceptions of commit 23f6895: the worst setup
 slack at SS with ideal clocks is -286.9 ps on ``u_lane0/reg_cross_q[0]`` to
 ``u_regression/u_cordic/stage[54]``, against -1,175.8 ps without the exceptions. That path runs through
-the CORDIC's whole first stage and needs an RTL change.
+the CORDIC's whole first stage and needs an RTL change. The exceptions were taken out again in commit
+2d6321b: sign-off's exception audit, in the early run on the synthesized top that CI makes, found that
+none of the four matches a path. Why the audit sees no path there, where the placed top times them, was
+not traced.
