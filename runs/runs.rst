@@ -20,6 +20,7 @@ lane, 5695c36       make signoff    -15.4     -0.12      -411        0          
 top, 5695c36        make signoff    -1,334.5  -363.3     -1,559      0          0 (2)    11,561
 lane, 1dd141a       route           -109.5    -8.62      -72.6       0          377      15,142
 top, 23f6895        place           -286.9    -10.2
+top, 23f6895        grt             -1,025.8  -224.2     -429.6      0
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -27,4 +28,5 @@ placement with ideal clocks. For the routed rows, WNS, TNS and hold are the full
 modes and corners (hold in shift mode at SS), overflow is that of global route, and DRC is the router's
 count, with the deck's markers in brackets. The records are lane_place.rst, top_place.rst,
 taps_sizing.rst, lane_route.rst, top_cts.rst, signoff.rst, make_signoff.rst and shift_clocks.rst. The
-top row of 23f6895 is its placement on the routed lane of 1dd141a, with ideal clocks.
+top rows of 23f6895 are its placement, with ideal clocks, and its global route, both on the routed lane
+of 1dd141a.

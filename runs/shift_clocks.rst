@@ -124,3 +124,25 @@ the CORDIC's whole first stage and needs an RTL change. The exceptions were take
 2d6321b: sign-off's exception audit, in the early run on the synthesized top that CI makes, found that
 none of the four matches a path. Why the audit sees no path there, where the placed top times them, was
 not traced.
+
+Top, rebuilt on the routed lane's views to global route (``make top-gds`` stopped after grt, 5 threads,
+with the exceptions above still in its SDC):
+
+========================================== ========================================
+figure                                     value
+========================================== ========================================
+tree, SS: clk_core / clk_half / clk_qtr    912.7 / 913.3 / 912.5 ps mean
+pclk tree, SS                              929.4 ps mean (178 ps before)
+functional hold buffers                    13,944 (3,938 endpoints, -823.5 ps)
+shift-mode hold buffers                    215 (123 endpoints, -57.2 ps)
+global route overflow                      0 (M2 22%, M3 19%)
+WNS at global route, SS                    clk_qtr -1,025.8, clk_core -477.2, clk_half -427.8 ps
+========================================== ========================================
+
+The functional hold repair needed 13,944 buffers, against 5,504 in the make signoff run. The lane's
+clk_half outputs now leave the view at their real time (556 to 615 ps from the clock pin at SS instead of
+980 ps), so hold paths from the lanes into the SRAMs and the spine that the old views hid are now seen.
+The top's registers are also balanced against the lane's estimated insertion (447 ps), where the routed
+lane's pins lead its registers by 360 to 391 ps, so every lane-to-top path starts early. Those buffers
+then cost setup (811 clk_half endpoints). The top was not routed with this flow. The next step is a
+balance on the routed lane's own insertion before the hold repair.
