@@ -1,222 +1,791 @@
 Icterine-SOA integration notes
 ==============================
 
-Icterine-SOA is delivered as one hard block with its eight lanes placed
-inside. The outline is a rectangle of about 620 by 510 um. This is derived
-from the lane's first synthesis (99,657 cells and 13,358 um2 at 3 taps, taken
-at 62% utilisation) and is not a placed figure. The AXI ports are on the west
-edge, and the clock, reset, start, test and APB ports on the north edge. Signals use layers up to
-M7, and the block takes its supply on M8 and M9. Port lists, formats and
-registers are given in *Icterine-SOA interface*.
+Icterine-SOA is delivered as one hard block, ``icterine_soa``, in ASAP7. It
+contains eight copies of the hardened lane ``soa_lane`` (``u_lane0`` to
+``u_lane7``) and 19 SRAMs. It runs on ``clk_core`` at 1.125 GHz (888.9 ps),
+divides it by 2 and by 4 itself, and is configured over APB on ``pclk``. Port
+lists, formats, registers and the outcome of resets in mid-transfer are given
+in *Icterine-SOA interface*, and the design itself in *Icterine-SOA
+specification*.
 
-Clocks and divider start
-------------------------
+No final database of either level exists yet, and the block has not passed
+sign-off. Every measured figure below therefore names the run that made it,
+and figures that only the final database can give are marked as such. The
+open items are listed in Open items.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 70
+Outline and layers
+------------------
 
-   * - port
-     - frequency
-     - requirement
-   * - ``clk_core``
-     - 1.125 GHz
-     - from the chip PLL. The block divides it by 2 and by 4 itself.
-   * - ``pclk``
-     - 100 MHz
-     - asynchronous to ``clk_core``. It must run while ``presetn`` is low and
-       for two cycles after it rises.
-   * - ``scan_clk``
-     - 100 MHz
-     - used in shift mode only
-   * - ``div_start``
-     - single pulse
-     - one-cycle pulse from the chip's clock controller, the same pulse that
-       starts the chip's dividers
+The die is 601.506 by 574.830 um with the core 2.16 um inside each edge. The
+outline follows from ``flow/icterine_soa/floorplan.tcl`` and the macro sizes:
 
-The AXI partners of the block run on the chip's clk_half. The block's own
-clk_half must be in phase with it. The chip and the block therefore start
-their dividers from one ``div_start`` pulse under the following rules.
+- width: four lanes of 141.804 um and three channels of 9.99 um give 597.186
+  um, plus two margins of 2.16 um.
+- height: two lane rows of 169.830 um, two gaps of 12.96 um, two SRAM rows of
+  84.0 um, a logic band of 30.24 um and a pin band of 6.48 um give 570.30 um,
+  rounded up to whole rows of 0.27 um (570.51 um), plus the two margins.
 
-- The pulse is high for exactly one clk_core cycle and is issued while
-  ``rst_n`` is low.
-- If core edge E samples the pulse at the port, all dividers in the block
-  restart on edge E + 4. The chip must restart its dividers on an edge E + 4k
-  for an integer k. Its clk_half and clk_qtr then rise on the same core edges
-  as the block's.
-- ``rst_n`` stays low until edge E + 4 at least, so that the block's dividers
-  are running in a known phase when the reset is released.
-- The dividers have no reset and keep running through ``rst_n``. A second
-  pulse restarts them again, and a chip that repeats ``div_start`` must repeat
-  its divider restart under the same rule.
-- ``div_start`` is constrained with an input delay of 0 (min) and 355.6 ps
-  (max, 40% of the clk_core period) against clk_core.
-
-The block's port budgets are taken against its mean clock arrival. Each
-register of the family is planned to see its clock 560 ps after the
-``clk_core`` port, within the 595 ps and 714 ps insertion limits. The chip's
-clock tree must deliver the AXI partners' clk_half with the same insertion,
-which lets the partners see the clock edge at the time that the budgets
-assume. The measured insertion and skew are handed over in the clock table.
-
-Resets
-------
-
-``rst_n`` resets the synchronous family and ``presetn`` the register block.
-Either can be asserted alone at any time. Both are asserted asynchronously and
-released through synchronisers inside the block. They need no timing at the
-chip level beyond a minimum low time of one clk_qtr period (4 clk_core cycles)
-for ``rst_n`` and two pclk cycles for ``presetn``.
-
-The power-up sequence is the following:
-
-1. Start ``clk_core`` and ``pclk`` with ``rst_n`` and ``presetn`` low.
-2. Issue ``div_start`` and restart the chip's dividers under the rules above.
-3. Release ``rst_n`` at or after edge E + 4, and release ``presetn``.
-4. Write ``INT_ENABLE`` and ``HOLD`` as needed, and set ``CTRL.enable`` to
-   accept captures.
-
-The register block sees the family's reset through a synchroniser on pclk.
-An access to a family register (``HOLD``, for example) in the first few pclk
-cycles after ``rst_n`` is released can therefore still complete with
-``apb_pslverr`` high and no effect, and software repeats it. A write to a
-read-only register is ignored and completes with ``apb_pslverr`` low.
-
-While the family is in reset the block holds ``s_axis_cap_tready`` and
-``m_axis_aln_tvalid`` low. A packet cut by ``rst_n`` ends without ``tlast``,
-so the receiver of the aligned stream must drop a partial packet when the
-block is reset. A source that resumes a capture cut by ``rst_n`` has that
-capture discarded with an error, and the next capture is taken correctly.
-``presetn`` leaves the traffic running but clears ``CTRL.enable``, and the
-capture input stops after the capture in progress.
-
-Port timing budgets
--------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 26 26
-
-   * - ports
-     - clock
-     - input delay
-     - output delay
-   * - ``s_axis_cap_*``, ``m_axis_aln_*``
-     - clk_half
-     - 800 ps
-     - 890 ps
-   * - ``apb_*``, ``irq``
-     - pclk
-     - 4.0 ns
-     - 4.0 ns
-   * - ``div_start``
-     - clk_core
-     - 0 ps min, 355.6 ps max
-     -
-   * - ``rst_n``, ``presetn``
-     - asynchronous
-     -
-     -
-   * - ``test_mode``
-     - static
-     -
-     -
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - scan_clk
-     - shift mode only
-     - shift mode only
-
-The inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and the outputs
-to drive 5 fF. The setup uncertainty is 3% of each period and the hold
-uncertainty 8 ps.
-
-Scan
-----
-
-Scan is inserted in the flow, and only shift is a test mode of the block. In
-shift mode ``test_mode`` and ``scan_en`` are held high, all clock roots run on
-``scan_clk`` (pclk included), the divider gates are held open and the SRAM chip enables are forced
-low. ``test_mode`` high with ``scan_en`` low is not supported.
-
-The block has 18 chains.
+The logic band is the floorplan's minimum of 30 um rounded up to whole rows.
+It would grow only if the top's own cells exceeded 55% of the spine area left
+beside the SRAMs with that band, about 44,800 um2, against the 11,561 um2 of the routed top of commit
+5695c36 (runs/make_signoff.rst). The same outline is read from ``DIEAREA`` of
+the placed floorplan in the build of this document (flow of commit 2baf9d6,
+RTL of ebc8fdb), from the floorplan stage's log (``top: ... die 601.51 x
+574.83 um``), and as ``die_area_um2`` 345,764 in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - chain ports
-     - registers
-   * - ``scan_in[2i]``, ``scan_in[2i+1]``, ``scan_out[2i]``,
-       ``scan_out[2i+1]``, i = 0 to 7
-     - the two chains of lane i (``u_lane<i>``)
-   * - ``scan_in[16]``, ``scan_in[17]``, ``scan_out[16]``, ``scan_out[17]``
-     - the top's own registers
+   * - instance
+     - placement (floorplan of commit 2baf9d6)
+   * - ``u_lane0`` to ``u_lane3``
+     - north row, R0, origins x = 2.160, 153.936, 305.712 and 457.488 um,
+       y = 396.090 um
+   * - ``u_lane4`` to ``u_lane7``
+     - south row, MX, same x, y = 2.160 um
+   * - north SRAM row
+     - ``CB0`` to ``CB4`` and ``SB0`` to ``SB3``, y = 299.136 to 383.136 um
+   * - south SRAM row
+     - ``CB5`` to ``CB9``, ``SB4`` to ``SB7`` and ``TBL``, y = 184.992 to
+       268.992 um
 
-At the first synthesis's count of about 16,000 flip-flops in a lane, a lane
-chain holds about 8,000 flops. The chain lengths of the hand-off are those of
-the final netlist. The ASAP7 scan flops have only an inverting output, so the shifted data is inverted at each flop
-along a chain. The scan flops have no reset pin. A shift leaves the datapath
-registers with shifted data, and the block must be reset with ``rst_n``,
-``presetn`` and ``div_start`` before functional use.
+The channels between neighbouring lanes are 9.972 um, since the lanes are
+placed on place_macro's 0.144 um grid. The top routes signals on M2 to M7 and
+crosses the lanes and SRAMs on M6 and M7. M8 and M9 carry only power, and
+the block's M9 straps lie under the chip's bump pads.
+
+Pins
+----
+
+The block has 522 signal pins. The 396 AXI pins are on M4 at the west edge,
+beside the spine, and the 126 clock, reset, start, test and APB pins are on M5
+at the north edge, over the middle of the die. The table below was written by
+``scripts/pin_table.tcl`` (commit d855088) from the placed floorplan of the
+build named in Outline and layers and from ``constraints/icterine_soa.func.sdc``.
+The span is the pin centres' coordinate along the edge (y on the west edge, x
+on the north edge). The external delay is the ``func`` mode's input delay of
+an input, or output delay of an output, at minimum and maximum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 7 6 14 11 30
+
+   * - port
+     - dir
+     - edge
+     - layer
+     - span (um)
+     - clock
+     - external delay
+   * - ``m_axis_aln_tid[2:0]``
+     - out
+     - west
+     - M4
+     - 265.12 to 265.31
+     - clk_half
+     - 0 to 890 ps
+   * - ``m_axis_aln_tdata[191:0]``
+     - out
+     - west
+     - M4
+     - 265.40 to 283.74
+     - clk_half
+     - 0 to 890 ps
+   * - ``m_axis_aln_tvalid``
+     - out
+     - west
+     - M4
+     - 283.84
+     - clk_half
+     - 0 to 890 ps
+   * - ``m_axis_aln_tready``
+     - in
+     - west
+     - M4
+     - 283.93
+     - clk_half
+     - 0 to 800 ps
+   * - ``m_axis_aln_tlast``
+     - out
+     - west
+     - M4
+     - 284.03
+     - clk_half
+     - 0 to 890 ps
+   * - ``s_axis_cap_tid[2:0]``
+     - in
+     - west
+     - M4
+     - 287.39 to 287.58
+     - clk_half
+     - 0 to 800 ps
+   * - ``s_axis_cap_tdata[191:0]``
+     - in
+     - west
+     - M4
+     - 287.68 to 306.01
+     - clk_half
+     - 0 to 800 ps
+   * - ``s_axis_cap_tvalid``
+     - in
+     - west
+     - M4
+     - 306.11
+     - clk_half
+     - 0 to 800 ps
+   * - ``s_axis_cap_tready``
+     - out
+     - west
+     - M4
+     - 306.20
+     - clk_half
+     - 0 to 890 ps
+   * - ``s_axis_cap_tlast``
+     - in
+     - west
+     - M4
+     - 306.30
+     - clk_half
+     - 0 to 800 ps
+   * - ``scan_in[17,15:0]``
+     - in
+     - north
+     - M5
+     - 255.80 to 345.76
+     - clk_core
+     - 0 to 88.9 ps
+   * - ``apb_prdata[31:0]``
+     - out
+     - north
+     - M5
+     - 295.74 to 303.52
+     - pclk
+     - 0 to 4000 ps
+   * - ``apb_pwdata[31:0]``
+     - in
+     - north
+     - M5
+     - 295.84 to 305.34
+     - pclk
+     - 0 to 4000 ps
+   * - ``scan_out[17,15:0]``
+     - out
+     - north
+     - M5
+     - 295.93 to 305.72
+     - clk_core
+     - 0 to 88.9 ps
+   * - ``apb_penable``
+     - in
+     - north
+     - M5
+     - 296.12
+     - pclk
+     - 0 to 4000 ps
+   * - ``apb_paddr[11:0]``
+     - in
+     - north
+     - M5
+     - 296.80 to 305.82
+     - pclk
+     - 0 to 4000 ps
+   * - ``rst_n``
+     - in
+     - north
+     - M5
+     - 296.99
+     - clk_core
+     - 0 ps, max delay 888.9 ps, no hold
+   * - ``apb_pready``
+     - out
+     - north
+     - M5
+     - 297.37
+     - pclk
+     - 0 to 4000 ps
+   * - ``presetn``
+     - in
+     - north
+     - M5
+     - 298.72
+     - pclk
+     - 0 ps, max delay 10000 ps, no hold
+   * - ``clk_core``
+     - in
+     - north
+     - M5
+     - 298.81
+     - clk_core root
+     - period 888.9 ps
+   * - ``apb_pwrite``
+     - in
+     - north
+     - M5
+     - 300.54
+     - pclk
+     - 0 to 4000 ps
+   * - ``apb_psel``
+     - in
+     - north
+     - M5
+     - 301.79
+     - pclk
+     - 0 to 4000 ps
+   * - ``pclk``
+     - in
+     - north
+     - M5
+     - 303.32
+     - pclk root
+     - period 10000 ps
+   * - ``scan_out[16]``
+     - out
+     - north
+     - M5
+     - 303.61
+     - pclk
+     - 0 to 1000 ps
+   * - ``irq``
+     - out
+     - north
+     - M5
+     - 304.00
+     - pclk
+     - 0 to 4000 ps
+   * - ``apb_pslverr``
+     - out
+     - north
+     - M5
+     - 304.09
+     - pclk
+     - 0 to 4000 ps
+   * - ``div_start``
+     - in
+     - north
+     - M5
+     - 305.44
+     - clk_core
+     - 0 to 355.6 ps
+   * - ``scan_clk``
+     - in
+     - north
+     - M5
+     - 305.53
+     - none
+     - not constrained
+   * - ``test_mode``
+     - in
+     - north
+     - M5
+     - 344.70
+     - clk_core
+     - 0 to 88.9 ps, held at 0
+   * - ``scan_in[16]``
+     - in
+     - north
+     - M5
+     - 344.89
+     - pclk
+     - 0 to 1000 ps
+   * - ``scan_en``
+     - in
+     - north
+     - M5
+     - 344.99
+     - clk_core
+     - 0 to 88.9 ps, held at 0
+
+The table is regenerated with::
+
+    DESIGN=build/flow/icterine_soa/floorplan.odb OUT=build/checks/pins.rst \
+      openroad -no_splash -exit scripts/pin_table.tcl
+
+Every external delay is taken against the block's mean register clock
+arrival of its clock (``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``), which
+is where the chip's partners are expected to see the same clock edge. Before
+the clock tree, as in the run above, the reference is the ideal clock edge.
+The constraints assume every input driven by a ``BUFx4_ASAP7_75t_R`` and every
+output loaded with 5 fF. What remains inside the block after the external
+delay and the setup uncertainty (for example 924.4 ps for the AXI inputs) is
+derived in *Icterine-SOA specification*, section Port budgets.
+
+``rst_n`` and ``presetn`` are asserted asynchronously. Their paths are bounded
+to one period of their clock and have no hold check. The scan ports are held
+still in ``func`` mode and get 10% of their chain's clock period outside the
+block. ``scan_clk`` is a clock only in ``shift`` mode, where every signal port is
+timed against it with 6.0 ns of its 10 ns period outside the block (0 ns
+minimum), and ``rst_n`` and ``presetn`` are bounded to 10 ns
+(``constraints/icterine_soa.shift.sdc``).
+
+Clocks, divider start and reset
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 18 24
+
+   * - clock
+     - source
+     - period
+     - uncertainty setup / hold
+     - mode
+   * - clk_core
+     - port ``clk_core``
+     - 888.9 ps
+     - 27 / 8 ps
+     - ``func``
+   * - clk_half
+     - ``u_clkrst/u_half_gate/u_icg/GCLK``, edges 1, 2, 5 of clk_core
+     - 1,777.8 ps
+     - 53.4 / 8 ps
+     - ``func``
+   * - clk_qtr
+     - ``u_clkrst/u_qtr_gate/u_icg/GCLK``, edges 1, 2, 9 of clk_core
+     - 3,555.6 ps
+     - 106.7 / 8 ps
+     - ``func``
+   * - pclk
+     - port ``pclk``, asynchronous to clk_core
+     - 10 ns
+     - 300 / 8 ps
+     - ``func``
+   * - scan_clk
+     - port ``scan_clk``
+     - 10 ns
+     - 300 / 8 ps
+     - ``shift``
+
+The divided clocks are clock gates on the clk_core root, so they rise on
+clk_core rising edges and are high for half a core period. Each lane divides
+its own ``clk_core`` pin into its clk_half in the same way. The block's AXI
+ports run on its clk_half, and the chip's AXI partners run on the chip's
+clk_half, so both must be in phase. ``div_start`` sets that phase.
+
+Divider start
+~~~~~~~~~~~~~
+
+``div_start`` is sampled on the rising edge of clk_core by
+``u_clkrst/div_start_in``. Its input delay is 0 ps minimum and 355.6 ps
+maximum (40% of the clk_core period) against clk_core. The pulse must be high
+for exactly one clk_core cycle and be issued while ``rst_n`` is low.
+
+If core edge E samples the pulse, all nine dividers (the top's and one in
+each lane) restart on edge E + 4, where their phase counters become 0 and
+clk_half and clk_qtr rise. The registers on the way are the following
+(``rtl/soa_clkrst.sv``, ``rtl/soa_lane_div.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - core edge
+     - top
+     - lane
+   * - E
+     - ``div_start_in`` samples the port
+     -
+   * - E + 1
+     - ``div_start_dist``, which drives the lanes' ``div_start`` pins
+     -
+   * - E + 2
+     - ``restart_stage``
+     - ``start_q``
+   * - E + 3
+     - ``restart``
+     - ``restart``
+   * - E + 4
+     - phase counter at 0, clk_half and clk_qtr rise
+     - phase counter at 0, lane clk_half rises
+
+The chip must restart its own dividers on a core edge E + 4k for an integer k.
+Its clk_half and clk_qtr then rise on the same core edges as the block's. A
+chip that restarts its dividers on the edge that launches the pulse (E - 1)
+gets a clk_half 180 degrees from the block's and fails the AXI budgets. The
+dividers have no reset and keep running through ``rst_n`` and through scan
+shift. A second pulse restarts them again, and the chip must repeat its own
+restart under the same rule. The timing of the distribution to the nine
+restart registers is checked by ``make div-start-report`` on sign-off's
+netlists, which has not run on a routed block yet.
+
+Reset and start sequence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` resets the synchronous family of both levels and ``presetn`` the
+register block. Both are asserted asynchronously, released through
+synchronisers inside the block, and can be asserted alone at any time. The
+family leaves reset on a core edge that starts a clk_qtr period, and the
+lanes one clk_qtr period later. The chip brings the block up as follows:
+
+1. Start ``clk_core`` and ``pclk`` with ``test_mode`` and ``scan_en`` low and
+   with ``rst_n`` and ``presetn`` low.
+2. Issue ``div_start`` and restart the chip's dividers under the rule above.
+3. Release ``rst_n`` at or after edge E + 4, and release ``presetn``.
+4. Set ``INT_ENABLE`` and ``HOLD`` as needed, and set ``CTRL.enable`` to
+   accept captures.
+
+An APB access to a family register in the first few pclk cycles after
+``rst_n`` is released can complete with ``apb_pslverr`` high and no effect,
+and software repeats it (*Icterine-SOA interface*, section First access after
+each reset).
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - clk_core, clk_half, clk_qtr and pclk
+   * - ``shift``
+     - 1
+     - 1
+     - every clock root, pclk's included, runs on scan_clk, and the divider
+       gates are held open
+
+The values are the case analysis of ``constraints/icterine_soa.func.sdc`` and
+``constraints/icterine_soa.shift.sdc``. ``test_mode`` high with ``scan_en``
+low is neither timed nor verified and must not be used.
+
+Clock insertion and skew
+------------------------
+
+The clock table of the hand-off is to be measured on the final databases of
+both levels, at SS and FF, with ``scripts/clock_report.tcl`` and
+``scripts/flat_timing.tcl`` on sign-off's parasitics. It has not been
+measured, because no final database exists. The table below gives the
+budgets of *Icterine-SOA specification*, section Clock insertion and skew,
+and the latest figures measured so far. Those figures come from different
+builds and stages, and none of them is a hand-off figure. Insertion counts
+from the ``clk_core`` port, and skew is the spread between the latest and the
+earliest register of a domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - domain
+     - budget
+     - latest at SS
+     - latest at FF
+   * - top clk_core registers
+     - insertion 595 ps, plan 560 ps
+     - 487.7 to 711.7 ps, mean 584.0, skew 224.0 ps (a)
+     - not measured
+   * - top clk_half registers
+     - insertion 714 ps, plan 560 ps
+     - 512.8 to 713.4 ps, mean 579.1, skew 200.6 ps (a)
+     - not measured
+   * - top clk_qtr registers
+     - insertion 714 ps, plan 560 ps
+     - 580.2 to 645.0 ps, mean 589.6, skew 64.8 ps (a)
+     - not measured
+   * - top pclk registers
+     - none (asynchronous)
+     - 259.1 to 267.6 ps, mean 262.6 ps (a)
+     - not measured
+   * - lane clock pins
+     - plan 250 ps, pins within 20 ps
+     - 329 to 332 ps (a)
+     - not measured
+   * - lane clk_core, from the lane pin
+     - plan 310 ps, skew 80 ps
+     - 257.7 to 284.4 ps, mean 271.7, skew 26.7 ps (b)
+     - not measured
+   * - lane clk_half, from the lane pin
+     - plan 310 ps, skew 80 ps
+     - 260.1 to 283.6 ps, mean 269.7, skew 23.5 ps (b)
+     - not measured
+   * - lane registers, from the top's port
+     - 595 ps (clk_core), 714 ps (clk_half)
+     - about 581 ps mean (a), up to 616.4 ps clk_core and 615.6 ps clk_half
+       (c)
+     - not measured
+   * - crossing registers, top to lane
+     - skew 100 ps
+     - 304.1 ps (d)
+     - 193.6 ps (d)
+
+(a) Trial tree of commit 13cdaa3 on the placed top of RTL 9a8e3df, on global
+routes (runs/top_cts.rst, section Trial tree of commit 13cdaa3). The skews are
+the spreads of its sink table. Hold, routing and the crossing-skew report were
+not run on that tree.
+
+(b) The lane rebuilt from RTL 9a8e3df, tree stage (runs/lane_route.rst,
+section Rebuild on RTL 9a8e3df). Only the slow corner was run on it.
+
+(c) Derived here from (a) and (b): the latest lane pin (332 ps) plus the
+latest lane register of each clock (284.4 and 283.6 ps). The clk_core figure
+is over its 595 ps budget. The mean of 581 ps is the lane group of (a).
+
+(d) Flat timing of ``make signoff`` on commit 5695c36, routed, on sign-off's
+parasitics (runs/make_signoff.rst, section Own checks). That tree is the one
+that the trial tree (a) replaces. Its top clk_core registers stood at 918.3 ps
+mean and 1,272.5 ps at most, with 450.4 ps of skew, at SS.
+
+The top's clk_core and clk_half skews of (a) come from each lane's boundary
+registers, which are spread 340 um along the spine instead of beside the
+lane's pins. A fence for them is the planned change (runs/top_cts.rst).
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Both are pins on
-the block's M9 straps, under the chip's bump pads. The static IR limit of 3%
-per rail is shared as 2.5% at the top and 0.5% inside the lanes, measured from
-the bump points. The drop of the chip's grid and package above the bumps is
-outside this budget.
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.70 V at the
+typical corner used for power. Both are pins on the top's M9 straps, which
+run north to south over the core: 2.0 um wide, a VDD and a VSS strap in
+every 7.2 um with 1.6 um between them (``flow/icterine_soa/pdn.tcl``). The
+M8 straps below them are 2.0 um wide at a pitch of 7.1624 um.
 
-The IR analysis takes each bump as several points, one on each M9 strap that
-runs under its pad, and takes the SRAM power as 3.0 mW for each 256x256, 2.0
-mW for each 256x128 and 0.8 mW for the 128x64. The block's total power comes
-from the sustained workload run on the final netlist and is handed over with
-the views.
+Bumps
+~~~~~
+
+Sign-off assumes the chip's bumps at the positions below, each a 16 um pad
+fed at five points along every M9 strap of its rail under it. The chip's bump
+map must put the pads there for the IR figures to hold. The rule is that of
+``scripts/bumps.py`` (commit 6cd417b), which wrote the points into the
+``[power]`` sources of ``signoff/icterine_soa.toml``. The figures were
+printed by ``scripts/bump_table.py signoff/icterine_soa.toml
+build/flow/icterine_soa/floorplan.def``, which rebuilds every point from the
+rule and found all 2,025 points of each rail equal to the configuration's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - rows
+     - 18, at y = 26.470 + 30.302 j um, j = 0 to 17 (last 541.610 um). Rows
+       2 and 15 stand on the middle lines of the south and north lane rows
+       (87.075 and 481.005 um), where sign-off feeds each lane's current.
+   * - columns
+     - 20, at x = 12.881 + 30.302 k um, k = 0 to 19 (last 588.625 um)
+   * - rail
+     - VDD where j + k is even, VSS where it is odd
+   * - bumps
+     - 180 VDD and 180 VSS, the nearest two 30.3 um apart
+
+IR drop
+~~~~~~~
+
+The static IR limit is 3% of the supply per rail, measured from the bump
+points, and is shared as 2.5% (17.5 mV) at the top and 0.5% (3.5 mV) inside
+the lanes. The drop of the chip's grid and package above the bumps is outside
+this budget. Sign-off's IR check and the project's estimate take each SRAM at
+3.0 mW for a 256x256, 2.0 mW for a 256x128 and 0.8 mW for the 128x64, 44.8 mW
+for the 19 (``macro_mw`` of ``signoff/icterine_soa.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - run
+     - VDD
+     - VSS
+     - limit
+   * - sign-off of the routed top, earlier grid (``make signoff``, commit
+       5695c36, runs/make_signoff.rst, runs/top_ir.rst)
+     - 5.34% (37.4 mV)
+     - 5.37% (37.6 mV at ``u_lane3``)
+     - 2.5%
+   * - estimate on the placed top, present grid of commit 1e379b4
+       (``scripts/ir_estimate.tcl`` of commit ff4f36f, runs/top_ir.rst)
+     - 9.58 mV (1.37%)
+     - 11.17 mV (1.60%)
+     - 17.5 mV
+   * - sign-off of the routed lane (commit 5d48d4e's flow, runs/signoff.rst)
+     - 0.39% (2.7 mV)
+     -
+     - 0.5%
+
+The estimate takes each lane at 54.6 mW, the lane's sign-off power in
+runs/signoff.rst, and the top's own cells at the 71.6 mW that remain of the
+block's 553.2 mW. Sign-off has not judged the present grid, which needs a
+routed top.
+
+Total power
+~~~~~~~~~~~
+
+The block drew 553.2 mW in the sign-off run of ``make signoff`` on commit
+5695c36 (runs/make_signoff.rst, ``power_mw`` in runs/signoff.csv), which
+takes the activity of the testbench's sustained workload on the routed
+netlist. It divides into the eight lanes at 54.6 mW each (437 mW), the SRAMs
+(44.8 mW) and the top's own cells (about 72 mW), as derived in *Icterine-SOA
+specification*, section Grid derivation. The power of the release is that of
+the final netlist and is not yet measured.
+
+Scan
+----
+
+Only shift is a test mode of the block, and there is no capture mode. Scan is
+inserted by the flow (``flow/scan.tcl``). Every flip-flop that synthesis maps
+to ``DFFHQN`` becomes an ASAP7 ``SDFH`` scan flop, except those of the
+dividers and of the ``div_start`` distribution (``flow/levels.tcl``), and the
+flops are stitched into chains at placement and reordered leaf by leaf once
+the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - chain ports
+     - registers
+     - flops at placement
+   * - ``scan_in[2i]``, ``scan_out[2i]``
+     - chain 0 of ``u_lane<i>``, i = 0 to 7
+     - 7,500
+   * - ``scan_in[2i+1]``, ``scan_out[2i+1]``
+     - chain 1 of ``u_lane<i>``
+     - 7,500
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - the register block's pclk flops
+     - 1,175
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - the top's other flops
+     - 8,933
+
+The counts are the stitch lines of the placement stage logs in the build
+named in Outline and layers (``build/flow/<level>/place.log``, RTL of
+ebc8fdb). The netlist of the release has its own counts, which come with its
+hand-off. That build stitched no lockup latch, because every chain stays on
+one clock branch. Where a chain changes branch, the flow puts a ``DLLx1``
+lockup latch, transparent while the launching clock is low, and a latch does
+not add a shift cycle. The scan flops have only an inverting output, so the
+data is inverted at every flop, and a chain with an odd number of flops
+returns its input inverted. The scan shift simulation (``tests/scan/run.sh``)
+passed on the routed netlists of the first sign-off run, 2 lane chains and 18
+top chains after 7,758 shift cycles (runs/signoff.rst).
+
+Shift protocol:
+
+1. Hold ``test_mode`` and ``scan_en`` high. The clock muxes then select
+   ``scan_clk`` for every root, the divider gates are held open, and the
+   SRAM chip enables are forced low, so shift cannot write an SRAM.
+2. Hold the functional inputs, ``clk_core`` included, and pulse ``scan_clk``
+   at up to 100 MHz (10 ns period). ``scan_in`` is timed with up to 6.0 ns
+   of external delay before the rising edge and ``scan_out`` with up to 6.0
+   ns after it (``constraints/icterine_soa.shift.sdc``).
+3. Return ``test_mode`` and ``scan_en`` low. Shift leaves the datapath
+   registers with shifted data and the dividers in an unknown phase, so the
+   block must be brought up again with ``rst_n``, ``presetn`` and
+   ``div_start`` as in Reset and start sequence before functional use.
+
+In ``func`` mode the scan ports must be held still. They are timed with 10% of
+the clk_core period outside the block (88.9 ps), and chain 16's ports with 10%
+of the pclk period (1,000 ps).
+
+Open items
+----------
+
+The rows of ``signoff/pending`` at commit 2baf9d6 are listed below as they
+concern the chip. Each is a miss of the last sign-off or a check still to run,
+and each stays open until sign-off of the final databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - item
+     - latest figure and run
+     - what it means for the chip
+   * - lane routing and shorts
+     - 377 router violations and 43 shorts in the last signed-off lane (flow
+       of commit 1dd141a). The lane rebuilt from RTL 9a8e3df routes with none,
+       but its post-route ECO crashes in detailed routing
+       (runs/lane_route.rst).
+     - no final lane database, so no GDS, SPEF or final Liberty of the lane
+       and of the top
+   * - lane timing
+     - setup -109.5 ps and hold -72.6 ps at SS at sign-off of the flow of
+       1dd141a. The rebuild reads setup +13.1 ps (clk_core) and +10.3 ps
+       (clk_half) and hold -1.5 and -3.0 ps at SS before its ECO, with the
+       fast corner not run.
+     - lane timing models of the release are not yet final
+   * - lane clocks and slew
+     - clock-pin slew 78.9 ps at TT and data slew up to 0.770 ns at SS on 118
+       pins (sign-off of 1dd141a). The rebuild's one slew repair is not in a
+       database.
+     - none beyond the lane's sign-off
+   * - top timing
+     - setup -1,334.5 ps at SS on 1,749 endpoints (lane output
+       ``reg_cross_q[3]`` to the CORDIC), hold -412.3 ps at SS, shift-mode
+       hold -1,559 ps at SS (run of 5695c36). Flat timing -1,018.5 ps setup
+       and -412.5 ps hold at SS. Pulse width -558 ps at
+       ``scan_lockup_1_0/CLK``.
+     - the block does not yet meet 1.125 GHz at SS
+   * - top clocks
+     - port-register skew 74.2 ps on ``div_start_in`` (limit 44.4 ps) and
+       115.1 ps on 21 clk_half port registers (limit 88.9 ps), clock-pin slew
+       865 ps at TT on ``scan_lockup_1_0/CLK`` (run of 5695c36). In shift
+       mode the scan_clk port skew was 1,004 ps, which the flow of 1dd141a
+       balances.
+     - the clock skew at the ``div_start`` and AXI port registers is over
+       sign-off's limit, which takes from the port budgets of the pin table
+   * - clock insertion and skew
+     - top clk_core up to 1,272.5 ps, skew 450.4 ps, skew across the
+       hierarchy 304.1 ps at SS (5695c36). The trial tree of 13cdaa3 holds
+       every clock's mean near 580 ps, but the top's registers spread over
+       200 ps.
+     - the clock table is not yet within its budgets (Clock insertion and
+       skew)
+   * - top slew
+     - up to 2.5 ns at SS on 930 pins in shift mode (5695c36). The flow of
+       1dd141a ties constant loads and buffers ``test_mode`` (132 ps at
+       placement).
+     - none once signed off
+   * - IR drop
+     - 5.34% VDD and 5.37% VSS at sign-off of 5695c36. The present grid
+       estimates 1.37% and 1.60% on a placed top (runs/top_ir.rst).
+     - the bump map of Bumps is final only once sign-off passes on it
+   * - DRC
+     - two M4.S.2 spacing markers at (351.93, 403.01) um by the pin edge of
+       ``u_lane2``, in the 708 windows that the deck ran on
+     - none once repaired
+   * - lane channels
+     - 9.972, 9.972 and 10.116 um in the routed top of 5695c36. The floorplan
+       of 4e330ad places all three at 9.972 um, not yet checked on a routed
+       top.
+     - none
+   * - reset synchroniser
+     - ``family_rst_n`` was cleared by ``rst_n`` directly in the sign-off of
+       5695c36. Since commit d29254c it is cleared by the synchroniser alone,
+       not yet through a top sign-off.
+     - none once signed off
+   * - register equivalence
+     - 29 of 6,994 registers of the routed top differed from the RTL's,
+       because synthesis recoded ``u_regression.norm_shift_held`` one-hot.
+       The RTL now holds it as 4 bits, awaiting a routed top.
+     - none once signed off
+   * - levels
+     - the top cannot pass its levels check while the lane's own run fails
+     - follows the lane rows
+   * - throughput goals
+     - ``capture_interval_cycles`` 328 against 318.75 and
+       ``lane_capture_cycles`` 2,628 against 2,550 core cycles (bench on
+       14ed3aa, runs/throughput.rst)
+     - the block aligns one capture per 328 core cycles, not the 318.75
+       scaled from the requirement
 
 Hand-off views
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - view
-     - content
-   * - GDS
-     - the top with the lanes and SRAMs placed, one file
-   * - LEF
-     - abstract of the top with its signal pins, its M9 supply pins and its
-       obstructions
-   * - Liberty
-     - timing model of the top and of the lane in functional mode, one file
-       per corner (slow, typical and fast)
-   * - netlist
-     - Verilog of the top and of the lane
-   * - SPEF
-     - parasitics of the top and of the lane, for each corner
-   * - SDC
-     - constraints of the top and of the lane for each mode (``func`` and
-       ``shift``)
-   * - clock table
-     - measured insertion delay and skew of each clock, per lane and at the
-       crossing registers, at both corners
-
-The SRAMs are fakeram macros with a single typical Liberty, and any figure
-that rests on them is an estimate.
-
-Building the views
-~~~~~~~~~~~~~~~~~~
-
 ``make handoff`` writes the views of both levels from their final databases
 (``build/flow/<level>/final.odb`` and ``final.gds``) into
-``build/handoff/<level>``. Each corner is written in an OpenROAD session of
-its own, because a timing model written with several corners loaded takes the
-slow clock-to-output at every corner. The SPEF of each corner comes from the
-flow's extraction (``flow/parasitics.tcl``), which follows sign-off's, run in
-that session. ASAP7 has one RC
-set, so the three SPEF files hold the same extraction. The GDS is copied, and
-the abstract LEF and the Verilog netlist are written once.
+``build/handoff/<level>``, for ``soa_lane`` and ``icterine_soa``
+(``flow/handoff.mk``, ``flow/handoff.tcl``). Neither final database exists
+yet, so the target cannot run for the release. Each corner is written in an
+OpenROAD session of its own, with its log in
+``build/flow/<level>/handoff_<corner>.log``, because a timing model written
+with several corners loaded takes the slow clock-to-output at every corner.
+Pin the thread count, for example ``make handoff THREADS=4``.
 
 .. list-table::
    :header-rows: 1
@@ -225,34 +794,41 @@ the abstract LEF and the Verilog netlist are written once.
    * - file
      - content
    * - ``<level>.gds``
-     - copy of the final GDS
+     - copy of the final GDS (at the top, with the lanes and SRAMs placed)
    * - ``<level>.lef``
-     - abstract LEF
+     - abstract LEF with signal pins, supply pins and obstructions
    * - ``<level>.v``
      - Verilog netlist of the final database
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model at each corner
+     - timing model in ``func`` mode at each corner
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - parasitics at each corner
+     - parasitics from the flow's extraction (``flow/parasitics.tcl``), which
+       follows sign-off's. ASAP7 has one RC set, so the three files hold the
+       same extraction.
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - copies of the constraints of each mode
 
-The timing models are written from a view SDC without ``set_driving_cell``,
-because ``write_timing_model`` would count the driving cell into every arc.
-The lane's is ``constraints/soa_lane.view.sdc``. The top's is made at run time
-from ``constraints/icterine_soa.func.sdc``. ``write_timing_model`` leaves out
-every port whose clock is generated inside the block, so the top's view SDC
-also drops the generated ``clk_half`` and ``clk_qtr`` and names ``clk_core``
-wherever they were named. The registers of the divided clocks are then timed
-on ``clk_core`` through the divider gates, and the AXI ports are related to
-``clk_core`` in the model. Timed against the next ``clk_core`` edge, they lose
-one core period that the block does not need, because the block samples and
-launches them only on ``clk_half`` edges. Derates and
-uncertainty are left out of the view SDC too, because the chip's timing
-applies its own. Both copies of the constraints source the sign-off helper
-``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which must be at hand where
-they are read.
+The timing models are written from a view SDC without driving cell, derates
+or uncertainty, because ``write_timing_model`` would count the driving cell
+into every arc and the chip applies its own derates and uncertainty. The
+lane's view SDC is ``constraints/soa_lane.view.sdc``. The top's is made at
+run time from ``constraints/icterine_soa.func.sdc``
+(``build/flow/icterine_soa/handoff_view_<corner>.sdc``). ``write_timing_model``
+leaves out every port whose clock is generated inside the block, so the top's
+view SDC names ``clk_core`` in place of ``clk_half`` and ``clk_qtr``. The AXI
+ports are then related to ``clk_core`` in the model. Timed against the next
+``clk_core`` edge, they lose one core period that the block does not need,
+because the block samples and launches them only on clk_half edges. The chip
+should time the AXI ports against its clk_half with the budgets of the pin
+table.
 
-``HANDOFF_STAGE`` names an earlier database for a trial (for example
-``make handoff-lane HANDOFF_STAGE=place``). Such a level has no wires, so its
-timing models rest on placement estimates, and it gets neither SPEF nor GDS.
+Both SDC copies source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
+which must be at hand where they are read. The SRAMs are fakeram macros with
+a single typical Liberty, derated by 10% in the constraints, and any figure
+that rests on them is an estimate.
+
+``HANDOFF_STAGE`` names an earlier database for a trial (for example ``make
+handoff-lane HANDOFF_STAGE=place``). Such a level has no wires, so its timing
+models rest on placement estimates, and it gets neither SPEF nor GDS. The
+views now in ``build/handoff`` of this worktree are such a trial (both levels
+at ``place``) and are not for integration.
