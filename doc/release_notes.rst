@@ -1,0 +1,108 @@
+Icterine-SOA 1.0 release notes (draft)
+======================================
+
+Icterine-SOA is an eight-port subband observation aligner for the
+power-amplifier chains. It takes reference and observation
+captures on an AXI4-Stream port, estimates each port's delay, gain and 16
+subband corrections, and sends the reference samples paired with the aligned
+observation on a second AXI4-Stream port. It is configured over APB. The
+block is built in ASAP7 as one hard macro, ``icterine_soa``, of 601.506 by
+574.830 um, which holds eight copies of the hardened lane ``soa_lane`` and 19
+SRAMs and runs on ``clk_core`` at 1.125 GHz.
+
+This release is not signed off. The last full sign-off runs of both levels
+failed (runs/make_signoff.rst), the release run (``signoff run ... --release``)
+has not been made, and the open items below stand against it.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - part
+     - content
+   * - RTL
+     - ``rtl/``, the top ``icterine_soa`` and the lane ``soa_lane`` at
+       ``TAPS`` = 3, with behavioural SRAM models in ``models/``
+   * - views
+     - written by ``make handoff`` into ``build/handoff/<level>`` for both
+       levels: GDS, abstract LEF, Verilog netlist, Liberty timing models and
+       SPEF at the slow, typical and fast corners, and the ``func`` and
+       ``shift`` constraints. None has been written from a final database
+       yet.
+   * - documents
+     - *Icterine-SOA specification*, *Icterine-SOA interface*, *Icterine-SOA
+       numerics*, the crossing method (``doc/crossings.rst``), the design
+       review, *Icterine-SOA integration notes* and the run records in
+       ``runs/``
+   * - constraints
+     - ``constraints/``, both modes of both levels, the flat constraints of
+       the project's timing checks and the lane's view constraints
+   * - checks
+     - the sign-off configuration of each level (``signoff/*.toml``) with its
+       pending rows (``signoff/pending``), the twelve runs of the top
+       testbench and the lane testbench, the scan shift simulation
+       (``tests/scan``), and the project's own checks in ``scripts/``: flat
+       timing, clock insertion and skew, floorplan, hold buffers, crossings,
+       divider restart and the IR estimate
+
+Status
+------
+
+The functional figures of the bench meet their goals on the RTL of commit
+a6df155: a delay error of 13 thousandths of a sample against 62.5 and a gain
+error of 20 thousandths of a dB against 100 (*Icterine-SOA specification*,
+section Targets). All twelve top testbench runs pass (runs/mutants.rst,
+section Stage 2 and window saturation), and both levels pass the coverage bar
+of 90% of lines and branches (runs/coverage.rst).
+
+The physical checks do not pass yet. The lane rebuilt from RTL 9a8e3df routes
+with no router violations, but its post-route ECO crashes, so neither level
+has a final database. The open items, each with its latest figure and run,
+are listed in *Icterine-SOA integration notes*, section Open items. In
+summary:
+
+- lane: 377 router violations and 43 shorts, setup -109.5 ps and hold -72.6 ps
+  at SS in the last signed-off lane (flow of 1dd141a). The rebuild reads
+  +13.1 ps setup and -3.0 ps hold at SS before its ECO.
+- top: setup -1,334.5 ps and hold -412.3 ps at SS, shift-mode hold -1,559 ps
+  and a static IR drop of 5.37% against 2.5% (``make signoff`` on 5695c36).
+  The present grid estimates 1.60% on a placed top.
+- clocks: top clk_core insertion up to 1,272.5 ps against 595 ps and skew
+  across the hierarchy 304.1 ps against 100 ps (5695c36). The trial tree of
+  13cdaa3 holds the means near 580 ps but spreads the top's registers over
+  200 ps.
+- DRC: two M4.S.2 markers by the pin edge of ``u_lane2``.
+- register equivalence and the reset synchroniser: changed in the RTL, waiting
+  for a routed top.
+- throughput: one capture per 328 core cycles against 318.75, and 2,628 core
+  cycles a lane against 2,550 (bench on 14ed3aa, runs/throughput.rst).
+- mutants: at a release the lane testbench does not count, and the lane's
+  mutant figure stays at 25 of 30 against a bar of 26 (runs/mutants.rst). No
+  row of ``signoff/pending`` covers it.
+
+Known limitations
+-----------------
+
+- The SRAMs are fakeram macros with one typical Liberty, derated by 10% at
+  every corner. Timing and power that rest on them are estimates.
+- The top's timing model relates the AXI ports to ``clk_core``, because
+  ``write_timing_model`` drops the ports of a clock generated inside the block.
+  The chip should time them against its clk_half with the budgets of the
+  integration notes.
+- The three SPEF files of a level hold the same extraction, since ASAP7 has one
+  RC set.
+- The constraint copies source ``/opt/signoff/sdc.tcl`` for their port budgets.
+- Shift is the only test mode. There is no capture mode, and ``test_mode``
+  high with ``scan_en`` low is neither timed nor verified.
+- The chip must restart its dividers on a core edge E + 4k after the edge E
+  that samples ``div_start`` (integration notes, section Divider start).
+- A packet cut by ``rst_n`` ends without ``tlast``, and the receiver must drop
+  it.
+- The clock table, the chain lengths and the total power of the hand-off are
+  those of the final databases and are not yet measured. The latest figures
+  (553.2 mW at TT on commit 5695c36) come from earlier builds.
+
+Commit: (set at tagging)
