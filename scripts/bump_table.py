@@ -17,16 +17,18 @@ import bumps  # noqa: E402
 
 
 def read_die(def_path):
-    units = die = None
+    # header only
+    header = ""
     with open(def_path) as text:
         for line in text:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                die = [int(value) for value in re.findall(r"-?\d+", line)]
-            if units and die:
-                return [value / units for value in die]
-    sys.exit("bump_table: no UNITS or DIEAREA in the DEF")
+            if line.startswith(("ROW", "COMPONENTS")):
+                break
+            header += line
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", header, re.M)
+    area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", header, re.M)
+    if not units or not area:
+        sys.exit("bump_table: no UNITS or DIEAREA in the DEF header")
+    return [int(value) / int(units.group(1)) for value in area.groups()]
 
 
 def main():
