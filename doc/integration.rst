@@ -9,8 +9,8 @@ lists, formats, registers and the outcome of resets in mid-transfer are given
 in *Icterine-SOA interface*, and the design itself in *Icterine-SOA
 specification*.
 
-No final database of either level exists yet, and the block has not passed
-sign-off. Every measured figure below therefore names the run that made it,
+No final database of the present design exists yet at either level, and the
+block has not passed sign-off. Every measured figure below therefore names the run that made it,
 and figures that only the final database can give are marked as such. The
 open items are listed in Open items.
 
@@ -28,10 +28,10 @@ outline follows from ``flow/icterine_soa/floorplan.tcl`` and the macro sizes:
 
 The logic band is the floorplan's minimum of 30 um rounded up to whole rows.
 It would grow only if the top's own cells exceeded 55% of the spine area left
-beside the SRAMs with that band, about 44,800 um2, against the 11,561 um2 of the routed top of commit
-5695c36 (runs/make_signoff.rst). The same outline is read from ``DIEAREA`` of
-the placed floorplan in the build of this document (flow of commit 2baf9d6,
-RTL of ebc8fdb), from the floorplan stage's log (``top: ... die 601.51 x
+beside the SRAMs with that band, about 44,800 um2, against the 11,561 um2 of
+the routed top of commit 5695c36 (runs/make_signoff.rst). The same outline is read from ``DIEAREA`` of
+the placed floorplan in the build of this document (RTL of ebc8fdb, flow of
+commit 2baf9d6 but for ``flow/levels.tcl``, taken at c20e75a), from the floorplan stage's log (``top: ... die 601.51 x
 574.83 um``), and as ``die_area_um2`` 345,764 in runs/signoff.csv.
 
 .. list-table::
@@ -654,8 +654,9 @@ the clock tree is built.
 
 The counts are the stitch lines of the placement stage logs in the build
 named in Outline and layers (``build/flow/<level>/place.log``, RTL of
-ebc8fdb). The netlist of the release has its own counts, which come with its
-hand-off. That build stitched no lockup latch, because every chain stays on
+ebc8fdb). Its ``flow/levels.tcl`` predates commit 09682ec, so chain 17 still
+held the ``div_start`` distribution register ``u_clkrst/lane_div_start``. The
+netlist of the release has its own counts, which come with its hand-off. That build stitched no lockup latch, because every chain stays on
 one clock branch. Where a chain changes branch, the flow puts a ``DLLx1``
 lockup latch, transparent while the launching clock is low, and a latch does
 not add a shift cycle. The scan flops have only an inverting output, so the
