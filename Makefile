@@ -173,7 +173,7 @@ $(1)/route.stamp: $(1)/grt.odb flow/route.tcl flow/parasitics.tcl constraints/$(
 $(1)/route.odb: $(1)/route.stamp
 	$$(call openroad_stage,$(2),route,route.tcl,slow)
 
-$(1)/eco.stamp: $(1)/route.odb flow/eco.tcl flow/parasitics.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
+$(1)/eco.stamp: $(1)/route.odb flow/eco.tcl flow/parasitics.tcl flow/vt.tcl flow/clock.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
 	$$(stamp)
 $(1)/eco.odb: $(1)/eco.stamp
 	$$(call openroad_stage,$(2),eco_slow,eco.tcl,slow,setup)

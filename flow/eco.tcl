@@ -2,82 +2,183 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/parasitics.tcl
 source flow/clock.tcl
+source flow/vt.tcl
 
-# Post-route repair on sign-off's extraction, one corner a session: slew, capacitance and setup at the
-# slow corner, then hold at the fast one and hold again at the slow one. Only the nets whose pins change
-# or move lose their wires, and the router joins them again.
+# Post-route repair on sign-off's extraction, one corner a session: slew and setup at the slow corner,
+# then hold at the fast one and hold again at the slow one.
+# Every repair is a swap between Vt flavours, which share footprint and pins, so no wire changes and the
+# routed database stays clean. Buffers and new wires were tried first: the router, run again on the routed
+# lane, stopped on pins without an access point (DRT-1231) on nets that the repair had not touched.
 set corner $::env(CORNER)
 set passes {route eco_slow eco_fast eco}
 set stage [dict get {slow,setup eco_slow fast,hold eco_fast slow,hold eco} $corner,$::env(MODE)]
-read_db $build_dir/[lindex $passes [expr {[lsearch $passes $stage] - 1}]].odb
+set previous [lindex $passes [expr {[lsearch $passes $stage] - 1}]]
+read_db $build_dir/$previous.odb
 design_ready
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
-signoff_parasitics $build_dir/${stage}_in.spef
+# The wires are those of the route stage, whose extraction is read here. Extraction in this session
+# would rewrite the routed wires.
+read_signoff_parasitics $build_dir/route.spef
 timing_report ${stage}_in
 
-# pins and places before the repair
-proc net_state {} {
-  set state {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
-set before [net_state]
-
-# repair
-remove_fillers
-global_route -start_incremental
-if {$::env(MODE) eq "setup"} {
-  repair_design
-  repair_timing -setup -setup_margin 10
-} else {
-  if {$corner eq "fast"} {
-    unset_dont_use [dict get {soa_lane {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} icterine_soa {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}} $level]
-    repair_timing -hold -hold_margin 4 -allow_setup_violations
-  } else {
-    repair_timing -hold -hold_margin 4
-  }
-}
-detailed_placement
-check_placement -verbose
-
-# wires of the changed nets
-set after [net_state]
+set db [ord::get_db]
 set block [ord::get_db_block]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-puts "eco: $changed nets to route again"
+set flavours {_SL _L _R}
+set hold_margin 4.0
+set setup_guard 25.0
+# a step of one flavour costs a cell up to about this much at the slow corner
+set step_cost 12.0
 
-# route
-global_route -end_incremental -congestion_report_file $build_dir/$stage.congestion.rpt
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $build_dir/$stage.drc.rpt -verbose 1
-filler_placement [concat {*}[lmap vt {L R SL} {
-  list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
-    DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
-}]]
-global_connect
-foreach net {VDD VSS} {
-  if {![check_power_grid -net $net]} { error "eco: supply net $net is not connected" }
+proc twin {inst step} {
+  global db flavours
+  set name [[$inst getMaster] getName]
+  foreach flavour $flavours {
+    if {[string match *$flavour $name]} {
+      set index [expr {[lsearch $flavours $flavour] + $step}]
+      if {$index < 0 || $index >= [llength $flavours]} { return NULL }
+      return [$db findMaster [regsub "$flavour\$" $name [lindex $flavours $index]]]
+    }
+  }
+  return NULL
 }
+
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[sta::is_clock $pin]} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+  }
+  return $cells
+}
+
+# setup slack of each cell at the slow corner, for the hold repair at the fast one
+set slack_file $build_dir/eco_slow.cell_slack
+proc write_cell_slacks {} {
+  global block slack_file
+  set out [open $slack_file w]
+  foreach inst [$block getInsts] {
+    set slack [slvt_slack $inst]
+    if {$slack ne ""} { puts $out "[$inst getName] $slack" }
+  }
+  close $out
+}
+set slow_slack {}
+if {$corner eq "fast"} {
+  set source [open $slack_file]
+  foreach line [split [string trim [read $source]] \n] { dict set slow_slack [lindex $line 0] [lindex $line 1] }
+  close $source
+}
+proc setup_room {inst} {
+  global corner slow_slack
+  if {$corner eq "slow"} { return [slvt_slack $inst] }
+  if {[dict exists $slow_slack [$inst getName]]} { return [dict get $slow_slack [$inst getName]] }
+  return ""
+}
+
+# slew and capacitance
+# A driver is made one flavour faster at a time, which lowers its output transition.
+if {$::env(MODE) eq "setup"} {
+  for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net eq ""} { set net [get_nets -quiet -of_objects [get_ports -quiet $pin]] }
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
+      }
+    }
+    if {![llength $drivers]} break
+    set swapped 0
+    foreach inst $drivers {
+      set faster [twin $inst -1]
+      if {$faster ne "NULL"} { $inst swapMaster $faster; incr swapped }
+    }
+    puts "eco: round $round, [llength $drivers] drivers of slew or load violations, $swapped made faster"
+    if {!$swapped} break
+  }
+}
+
+# hold
+# On each path under the margin, the cell with the most setup slack at the slow corner moves one flavour
+# slower, until the path meets the margin. The setup guard counts every step already taken on the cell.
+set steps {}
+set failing {}
+for {set round 0} {$round < 12} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {![llength $paths]} break
+  # Paths are read out before any swap, since a swap leaves the others' arcs stale.
+  set routes [lmap path $paths { list [get_full_name [get_property $path endpoint]] [path_cells $path] }]
+  set changed 0
+  set failing {}
+  set this_round {}
+  foreach route $routes {
+    lassign $route endpoint cells
+    set best ""
+    set best_room ""
+    if {[llength [lmap inst $cells { if {[dict exists $this_round $inst]} { set inst } else continue }]]} continue
+    foreach inst $cells {
+      set slower [twin $inst 1]
+      if {$slower eq "NULL"} continue
+      set room [setup_room $inst]
+      if {$room eq ""} { set room 1000.0 }
+      set taken [expr {[dict exists $steps [$inst getName]] ? [dict get $steps [$inst getName]] : 0}]
+      set room [expr {$room - ($taken + 1) * $step_cost}]
+      if {$room < $setup_guard} continue
+      if {$best eq "" || $room > $best_room} {
+        set best $inst
+        set best_room $room
+      }
+    }
+    if {$best eq ""} {
+      lappend failing $endpoint
+      continue
+    }
+    $best swapMaster [twin $best 1]
+    dict set this_round $best 1
+    dict incr steps [$best getName]
+    incr changed
+  }
+  puts "eco: hold round $round, [llength $paths] paths under $hold_margin ps, $changed cells made slower"
+  if {!$changed} break
+}
+if {[llength $failing]} { puts "eco: no cell left to slow on [llength $failing] endpoints: [lrange $failing 0 9]" }
+
+# setup
+# A slow-corner check after the hold swaps: every cell that this stage slowed on a failing path is
+# restored.
+if {$corner eq "slow"} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+  set routes [lmap path $paths { path_cells $path }]
+  foreach cells $routes {
+    foreach inst $cells {
+      if {[dict exists $steps [$inst getName]] && [dict get $steps [$inst getName]] > 0} {
+        $inst swapMaster [twin $inst -1]
+        dict incr steps [$inst getName] -1
+      }
+    }
+  }
+  if {[llength $paths]} { puts "eco: [llength $paths] setup failures after the hold swaps, their slowed cells restored" }
+  if {$stage eq "eco_slow"} { write_cell_slacks }
+}
+
+set total 0
+dict for {name count} $steps { incr total [expr {abs($count)}] }
+puts "eco: [dict size $steps] cells changed flavour, $total steps"
+
+lassign [slvt_share] slvt logic
+puts [format "eco: SLVT %d of %d logic cells (%.1f%%)" $slvt $logic [expr {100.0 * $slvt / $logic}]]
 stage_done $stage
 write_verilog $build_dir/$stage.v
-
-# timing and clock latency on sign-off's extraction of the result
-signoff_parasitics $build_dir/$stage.spef
 timing_report $stage
 report_clock_latencies $stage

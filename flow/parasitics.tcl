@@ -12,6 +12,11 @@ proc signoff_parasitics {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
+  read_signoff_parasitics $spef
+}
+
+proc read_signoff_parasitics {spef} {
+  global corners
   foreach corner [dict keys $corners] {
     read_spef -corner $corner $spef
   }
