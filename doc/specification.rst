@@ -626,24 +626,21 @@ cells and are at most 10 um wide.
        crossbar's lane muxes under and over their lanes, sequencer, regression
        engine and register block near the centre
    * - south SRAM row
-     - ``TBL`` (R180), ``CB5`` (MX), ``SB4`` (R180), ``CB6`` (MX), ``SB5``
-       (R180), ``CB7`` (MX), ``SB6`` (R180), ``CB8`` (MX), ``SB7`` (R180),
-       ``CB9`` (MX). ``SB(i+4)`` lies over lane i + 4.
+     - ``CB5`` (R0), ``SB4`` (MY), ``CB6`` (R0), ``SB5`` (MY), ``TBL`` (R0),
+       ``CB7`` (R0), ``SB6`` (MY), ``CB8`` (R0), ``SB7`` (MY), ``CB9`` (R0).
+       ``SB(i+4)`` lies over lane i + 4.
 
 The SRAM pins are all on one vertical edge of the macro, on M4. Each ``CBi``
 and the ``SB`` to its east form a back-to-back pair whose pin edges face away
 from each other. Each pin channel between two pairs then serves two macros and
-holds their pipeline registers and hold buffers. The south row is the north
-row mirrored about the spine's centre line (MX and R180), which puts the
-read-data pins of all macros at the band's side in both rows. ``TBL`` sits at
-the west end of the south row and shares the first pin channel with ``CB5``.
-Its distance from the regression engine costs no timing at the clk_qtr period
-of 3.56 ns.
+holds their pipeline registers and hold buffers. The south row has the same
+orientations as the north row. ``TBL`` sits in the middle pin channel of the
+south row, between ``SB5`` and ``CB7``, against the band's side next to the
+regression engine.
 
 The top's pins are on two edges. The 396 AXI pins are on the west edge at the
-spine, on M4 and M6. The 126 clock, reset, start, test and APB pins are on the
-north edge, on M5 and M7, and reach the spine over the north lanes on M6 and
-M7.
+spine, on M4. The 126 clock, reset, start, test and APB pins are on the north
+edge, on M5, and reach the spine over the north lanes on M6 and M7.
 
 Lanes route on M1 to M5. The top routes signals up to M7 and crosses lanes and
 SRAMs on M6 and M7, because the SRAM obstructions reach M4 and the lanes stop
