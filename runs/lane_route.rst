@@ -117,9 +117,90 @@ mode and none at SS in the functional mode. After Vt recovery 26,070 of 104,278 
 are SLVT. The route figures are the flow's own timing on sign-off's extraction at the slow corner alone;
 the fast corner and sign-off were not run on this database.
 
-The post-route ECO did not finish. Its first run was killed by the kernel when memory ran out beside
-other jobs (14 GB). The second repaired one slew violation with two buffers and found no setup
-violation, and its incremental detailed route then stopped on a segmentation fault after
-``checkConnectivity break, net div_start``, the input port net whose port buffer the repair had
-touched. The lane of this rebuild therefore has no final database and no GDS, and it has not been
-signed off. The picture in runs/pictures/soa_lane_route.png is its routed database.
+Post-route ECO
+--------------
+
+The first two ECO runs on this database did not finish. One was killed by the kernel when memory ran
+out beside other jobs (14 GB). In the other, the router stopped on a segmentation fault after 16,510
+nets with pins that their guides did not reach and 1,019 broken nets, ``div_start`` the last of them.
+The guides were those of the route stage, unchanged by the incremental global route. The cause was the
+stage's own extraction, made in the session before the repair: extraction rewrites the routed wires and
+drops the router's patches, so that the router then read broken nets. With the route stage's SPEF read
+instead of a new extraction, the same repair reached the router's iterations with no such net in two
+runs (commit 1ce3e0b keeps that).
+
+The router then stopped twice, about 17 minutes in, on ``[ERROR DRT-1231] Pin
+u_collect/g_slot[4].ref_data[57]$_DFF_P_/SE does not have access point``, a scan enable on a net that
+the repair had not touched. It stopped there again after the wires of the 175 nets beside the two new
+buffers had been taken off as well. The repair was therefore changed to swaps between Vt flavours,
+which share footprint and pins, so that no wire changes. A slew or load violation makes its driver one
+flavour faster. On each hold path under the 4 ps margin, the cell with the most setup slack at SS moves
+one flavour slower, at most 12 ps a step against a guard of 25 ps. At the fast corner that slack is read
+from the slow stage's file of cell slacks.
+
+==================================== ============= ============= ==========
+figure, sign-off's extraction        route         after ECO     change
+==================================== ============= ============= ==========
+SS setup, clk_core / clk_half        +13.1 / +10.3 +13.1 / +10.3
+SS hold, clk_core / clk_half         -1.5 / -3.0   +6.8 / +7.6   8 cells
+FF hold, clk_core / clk_half         -1.3 / -6.1   +4.8 / +4.1   6 cells
+SS slew, pins over 320 ps            5 (-5.8 ps)   0             1 driver
+SLVT share of logic cells            25.0%         25.0%
+==================================== ============= ============= ==========
+
+The route column comes from a session a corner on ``route.odb`` with its SPEF, the other from the
+timing reports of the ECO stages (``eco_slow``, ``eco_fast`` and ``eco``, 8 threads, about 5 minutes
+each). The last stage found nothing left to repair. The GDS was written from the result, and the lane's
+views, one corner a session, from the same database.
+
+Sign-off
+--------
+
+``signoff run signoff/soa_lane.toml -j 8 --record`` on this database (3,171 s) passed every check of
+the layout and the design: placement, size, design, grid, equivalence, LVS, crossings, parasitics,
+electrical, slack (setup +7.5 ps, hold +4.1 ps), corners, power (54.7 mW), routing, gate simulation, IR,
+DRC, exceptions, clocks, SDC, coverage, mutants and RTL. It failed only on its configuration: five
+pending rows under which nothing failed any more (routing, LVS shorts, slack, clocks, electrical) and a
+latch allowance that matched no latch, since the lane's chains are all on clk_core and have no lockup.
+The goal ``bench_lane_capture_cycles`` stayed open at 2,628 against 2,550 (runs/throughput.rst). The
+rows and the allowance were removed and the run repeated on the same database (3,122 s):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 619 s
+   PASS  electrical   13 of 13 items passed, 1522 s
+   PASS  slack        30 of 30 items passed, 1526 s
+   PASS  clocks       13 of 13 items passed, 2588 s
+   PASS  routing      6 of 6 items passed, 2590 s
+   PASS  drc          3 of 3 items passed, 2663 s
+   PASS  mutants      2 of 2 items passed, 2957 s
+   PASS  ir           2 of 2 items passed, 3097 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_lane_capture_cycles: 2628 (at most 2550)
+   SIGNOFF OPEN soa_lane (not signed off): 26 passed; open: goals
+
+The lane is therefore not signed off: the one open item is its throughput goal. Its figures, as
+recorded in runs/signoff.csv: setup slack +7.5 ps and hold slack +4.1 ps over every corner and mode,
+54.7 mW, 15,117 um2 of cells in 24,083 um2. The mutant check passed with 25 of 30 caught over all modules
+(83.3%) and 17 of 20 in control logic (85.0%) by the lane's own bench, which is what binds at a release
+(bar 85%). The DRC deck ran on 51 of the die's 255 windows, as sign-off draws them.
+
+The project's clock report (scripts/clock_report.tcl on the final database with sign-off's SPEF, lane
+pin at 0 ps) reads:
+
+========================================= ============= =============
+figure                                    SS            FF
+========================================= ============= =============
+clk_core insertion, min / mean / max      266.3 / 284.2 158.2 / 180.3
+                                          / 318.4 ps    / 195.4 ps
+clk_half insertion, min / mean / max      280.8 / 291.6 165.0 / 178.8
+                                          / 312.7 ps    / 197.0 ps
+skew, clk_core / clk_half, ps             52.1 / 31.9   37.2 / 32.0
+crossing skew, to half / to core          26.7 / 25.0   30.6 / 29.3
+========================================= ============= =============
+
+Skew is within the 80 ps of a lane's domain and the crossings within 100 ps. The latest registers are
+18.4 ps (clk_core) and 12.7 ps (clk_half) over the specification's 300 ps from the lane pin at SS; the
+means are under it. The floorplan report on the same database gives 25.0% SLVT among logic cells and
+64.6% utilization. ``make handoff-lane`` wrote the lane's views from this database into
+``build/handoff/soa_lane``.

@@ -25,6 +25,7 @@ lane, 9a8e3df       route           +10.3     0          -3.0        0          
 top, 9a8e3df        cts (trial)
 top, 14ed3aa        place           -28.6     -0.04      -63.0                           12,862
 top, 1e379b4        place           +18.7     0          -0.2                            12,399
+lane, 1ce3e0b       signoff         +7.5      0          +4.1        0          0        15,117
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -44,3 +45,7 @@ throughput.rst.
 
 The top row of 1e379b4 is the placed top with the new grid and bump map of runs/top_ir.rst (area without
 taps), whose static drop estimate is 9.6 mV on VDD and 11.2 mV on VSS against 17.5 mV.
+
+The lane row of 1ce3e0b is sign-off on the lane of 9a8e3df after the post-route ECO by Vt swaps
+(lane_route.rst): its slack and area are sign-off's own (setup and hold over every corner and mode, cell
+area of the routed database), and every check of the layout passed.

@@ -16,19 +16,19 @@ icterine_soa,setup_slack_ns,-1.33453
 icterine_soa,synth_cells,66386
 icterine_soa,timed_endpoints,41093
 icterine_soa,wire_length_um,2.01125e+06
-soa_lane,bench_capture_interval_cycles,400
+soa_lane,bench_capture_interval_cycles,328
 soa_lane,bench_delay_error_msamples,13
 soa_lane,bench_gain_error_mdb,20
-soa_lane,bench_lane_capture_cycles,2716
-soa_lane,cell_area_um2,15142.3
+soa_lane,bench_lane_capture_cycles,2628
+soa_lane,cell_area_um2,15116.7
 soa_lane,core_area_um2,23414.1
 soa_lane,die_area_um2,24082.6
 soa_lane,excepted_endpoints,0
 soa_lane,exceptions,4
-soa_lane,hold_slack_ns,-0.072568
+soa_lane,hold_slack_ns,0.004113
 soa_lane,period_ns,0.8889
-soa_lane,power_mw,52.0984
-soa_lane,setup_slack_ns,-0.109457
-soa_lane,synth_cells,100144
-soa_lane,timed_endpoints,61120
-soa_lane,wire_length_um,562809
+soa_lane,power_mw,54.6611
+soa_lane,setup_slack_ns,0.007539
+soa_lane,synth_cells,100042
+soa_lane,timed_endpoints,61110
+soa_lane,wire_length_um,542699

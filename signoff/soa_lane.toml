@@ -29,11 +29,6 @@ stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # lockup latches where a chain passes from one clock's branch to another's
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "scan lockup latches, transparent while the launching clock is low, hold each chain across a change of clock branch"
-
 # bits 63:36 of a TBL entry are zero by the register map, so the corrector reads bits 35:0 only
 [[allow]]
 what = "unread_input"
