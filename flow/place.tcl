@@ -36,6 +36,93 @@ if {$level eq "soa_lane"} {
   set_placement_padding -instances $port_cells -left 1 -right 1
   puts "place: [llength $port_cells] port cells padded"
 }
+
+# boundary fences
+# Each lane's boundary registers are fenced into the gap rows beside the lane pins that they serve, one
+# box for each run of those pins along the edge. Left free, they spread over 340 um of the spine and the
+# tree reached them last. A fence holds its module's cell area at half density and is as tall as that
+# needs, from the lane's edge, so that the rows between it and the SRAM row take the repair and clock
+# buffers, which join no group.
+proc boundary_fence {lane module utilization} {
+  set block [ord::get_db_block]
+  set lane_inst [$block findInst $lane]
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match $module/* [$inst getName]]} continue
+    lappend members $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  if {![llength $members]} { error "boundary_fence: no cells in $module" }
+
+  set xs {}
+  foreach iterm [$lane_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[string match $module/* [[$other getInst] getName]]} {
+        lappend xs [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
+        break
+      }
+    }
+  }
+  if {![llength $xs]} { error "boundary_fence: no pin of $lane reaches $module" }
+
+  # runs of pins, split where the edge has 10 um without one
+  set spans {}
+  set xs [lsort -real $xs]
+  set start [lindex $xs 0]
+  set last $start
+  foreach x [lrange $xs 1 end] {
+    if {$x - $last > 10.0} {
+      lappend spans [list $start $last]
+      set start $x
+    }
+    set last $x
+  }
+  lappend spans [list $start $last]
+
+  set box [$lane_inst getBBox]
+  set lane_x0 [ord::dbu_to_microns [$box xMin]]
+  set lane_x1 [ord::dbu_to_microns [$box xMax]]
+  set width 0.0
+  set spans [lmap span $spans {
+    lassign $span x0 x1
+    set x0 [expr {max($lane_x0, $x0 - 2.0)}]
+    set x1 [expr {min($lane_x1, $x1 + 2.0)}]
+    set width [expr {$width + $x1 - $x0}]
+    list $x0 $x1
+  }]
+  set height [expr {ceil($area / $utilization / $width / 0.27) * 0.27}]
+  # rows stop 0.54 um short of a lane, as cut_rows left them
+  set halo 0.54
+  if {[$lane_inst getOrient] eq "R0"} {
+    set y1 [expr {[ord::dbu_to_microns [$box yMin]] - $halo}]
+    set y0 [expr {$y1 - $height}]
+  } else {
+    set y0 [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]
+    set y1 [expr {$y0 + $height}]
+  }
+
+  set region [odb::dbRegion_create $block ${module}_fence]
+  $region setRegionType EXCLUSIVE
+  foreach span $spans {
+    lassign $span x0 x1
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  }
+  set group [odb::dbGroup_create $region ${module}_fence]
+  foreach inst $members { $group addInst $inst }
+  puts [format "boundary_fence: %s, %d cells of %.1f um2 in %s, %.2f um high" $module [llength $members] \
+    $area [join [lmap span $spans {format "%.1f-%.1f" {*}$span}] " and "] $height]
+}
+if {$level eq "icterine_soa"} {
+  for {set lane 0} {$lane < 8} {incr lane} {
+    boundary_fence u_lane$lane u_boundary$lane 0.5
+  }
+}
+
 set density [expr {$level eq "soa_lane" ? 0.68 : 0.65}]
 global_placement -density $density
 
