@@ -31,7 +31,11 @@ if {$level eq "soa_lane"} {
   set core_net [root_net u_clkrst/u_core_mux/u_mux]
   set half_net [root_net u_clkrst/u_half_gate/u_icg]
   set qtr_net [root_net u_clkrst/u_qtr_gate/u_icg]
-  set lane_latency [lane_insertion [file dirname $build_dir]/soa_lane/eco.latency.rpt]
+  # A top built on the lane's early views reads the latency from the lane report named in LANE_LATENCY,
+  # such as the lane's cts.latency.rpt.
+  set lane_report [file dirname $build_dir]/soa_lane/eco.latency.rpt
+  if {[info exists ::env(LANE_LATENCY)]} { set lane_report $::env(LANE_LATENCY) }
+  set lane_latency [lane_insertion $lane_report]
   set lane_pins [lmap index {0 1 2 3 4 5 6 7} {string cat u_lane $index /clk_core}]
   set trunk_input [[[ord::get_db_block] findInst lane_clock_0] findITerm A]
 
@@ -80,3 +84,44 @@ foreach net {VDD VSS} {
 estimate_parasitics -placement
 timing_report cts
 stage_done cts
+
+# figures on global routes
+# The top's tree is judged on global routes, as it was balanced. They are taken once the database is
+# written, so that it carries no guides from here.
+if {$level eq "icterine_soa"} {
+  global_route -congestion_iterations 10
+  estimate_parasitics -global_routing
+  report_clock_latencies cts_routed
+  set out [open $build_dir/cts_routed.latency.rpt a]
+  set arrivals [lmap pin $lane_pins {
+    set found [get_pins $pin]
+    expr {([get_property $found arrival_max_rise] + [get_property $found arrival_min_rise]) / 2.0}
+  }]
+  puts $out [format "\nlane clock pins %.1f to %.1f ps, lane latency %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $lane_latency]
+  puts $out [format "\n%-20s %6s %16s %16s" cells count "x (um)" "y (um)"]
+  foreach pattern {u_boundary0/* u_boundary1/* u_boundary2/* u_boundary3/* u_boundary4/* u_boundary5/*
+    u_boundary6/* u_boundary7/* u_crossbar/bank_q*} {
+    set xs {}
+    set ys {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+      lassign [$inst getLocation] x y
+      lappend xs [ord::dbu_to_microns $x]
+      lappend ys [ord::dbu_to_microns $y]
+    }
+    puts $out [format "%-20s %6d %7.1f-%-7.1f %7.1f-%-7.1f" $pattern [llength $xs] \
+      [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+  }
+  puts $out "\nearliest and latest sinks"
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sinks [lsort -real -index 1 [lmap {pin corners} $pins {
+      list [sta::get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    }]]
+    foreach sink [concat [lrange $sinks 0 4] [lrange $sinks end-9 end]] {
+      puts $out [format "%-10s %8.1f  %s" $clock [lindex $sink 1] [lindex $sink 0]]
+    }
+  }
+  close $out
+  timing_report cts_routed
+}
