@@ -258,6 +258,38 @@ estimate_parasitics -placement
 # Repair buffers on the long nets from the north pins land over the lanes, far from any row.
 detailed_placement -max_displacement {4000 2000}
 optimize_mirroring
+
+# fences off
+# check_placement stops on a fenced design (vector range check), so every fenced cell is checked against
+# its own boxes here and the fences are then taken off. Later stages move these cells only to legalize.
+proc release_fences {} {
+  set block [ord::get_db_block]
+  set outside 0
+  set count 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    set boxes [$region getBoundaries]
+    foreach inst [$group getInsts] {
+      set cell [$inst getBBox]
+      set inside 0
+      foreach box $boxes {
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} { incr outside }
+      incr count
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  if {$outside} { error "release_fences: $outside of $count fenced cells outside their fence" }
+  puts "release_fences: $count fenced cells inside their fences"
+}
+if {$level eq "icterine_soa"} {
+  release_fences
+}
 check_placement -verbose
 
 # supplies
