@@ -192,3 +192,79 @@ u_boundary7    160.7-509.8     457.5-599.3
 A fence for each lane's boundary registers beside its pins is the next change, so that they can hang
 on the lane trunk's column taps at the lanes' depth. It has not been made. Hold, global route and
 routing were not run on this tree, and the per-lane crossing-skew report was not run.
+
+Fenced boundary registers (commits 64dbadb to 3e390b2)
+------------------------------------------------------
+
+The top of RTL 9a8e3df was placed again on the lane's views from its tree stage, with each lane's
+boundary registers fenced beside the lane pins that they serve. The fence of ``u_boundaryN`` has one
+box for each run of those pins along the lane's edge, found from the netlist: x 0 to 54.7 um of the
+lane for the lane's stream, correlator and result pins, and 124.0 to 141.8 um for the crossbar read
+pins. The boxes are 5.40 um deep from the lane's row edge, which holds the module's 191.5 um2 of cells
+at half density and leaves 6.5 um of gap rows before the SRAM row for the repair and clock buffers,
+which join no group. OpenROAD's ``check_placement`` stops on a fenced design with a vector range check
+(reproduced on a legal fenced placement, gone once the fences are removed), so the placement stage
+checks that every fenced cell lies in its own boxes and then takes the fences off.
+
+Placement was built with ``make top-place THREADS=4 -o build/flow/icterine_soa/synth.v -o
+build/flow/soa_lane/soa_lane.lef`` (absolute paths, since the targets are named so) on commit e052c7f
+in 1,742 s. The tree could not be built by ``make top-cts``, because its stamp hashes the routed lane's
+``final.gds`` and ``eco.latency.rpt``, which this build does not have. Its two stages were run with the
+commands that ``make -n top-cts`` prints, with ``THREADS=4`` and
+``LANE_LATENCY=build/flow/soa_lane/cts.latency.rpt`` (the lane's clk_core latency of 271.7 ps at SS).
+The balance stage now writes the figures on global routes itself, after its database
+(``cts_routed.latency.rpt`` and ``cts_routed.timing.rpt``): ``global_route`` with the flow's layer
+adjustments and ``estimate_parasitics -global_routing`` at SS, as for the trial tree.
+
+Every boundary module now lies within its lane's span:
+
+=============  ==============  ===============  ===================
+module         x range (um)    y range (um)     lane's x range (um)
+=============  ==============  ===============  ===================
+u_boundary0    2.5-142.6       390.1-393.7      2.2-144.0
+u_boundary3    457.6-584.3     390.1-393.7      457.5-599.3
+u_boundary4    2.5-142.6       174.2-177.7      2.2-144.0
+u_boundary7    457.6-584.3     174.2-177.7      457.5-599.3
+=============  ==============  ===============  ===================
+
+The crossbar's bank registers were left free, and the placement shows that they spread as the boundary
+registers did. Each bank's 96 registers of ``bank_q`` stand between its SRAM's read pins and the eight
+lanes' read multiplexers, over up to 345 um of the spine (bank 0: x 91.8 to 412.3 um and bank 5: 66.3 to
+411.2 um, while ``u_cb0`` and ``u_cb5`` stand at x 39.7 to 56.4 um). On the tree they are both the
+earliest and the latest clk_core sinks, so they need a fence of their own beside their SRAM, which has
+not been made.
+
+Tree of e052c7f
+~~~~~~~~~~~~~~~
+
+With the boundary registers fenced, the lane pins arrive at 304.2 to 308.2 ps and the balance settles in
+10 rounds with the lane group at 576.2 ps. The spread of the register sinks is still over the limit:
+
+=========  =======  =========  ==========  =========
+clock      sinks    min (ps)   mean (ps)   max (ps)
+=========  =======  =========  ==========  =========
+clk_core   2,040    507.2      574.3       770.8
+clk_half   4,178    528.5      574.8       670.8
+clk_qtr    2,587    565.4      588.3       644.8
+pclk       1,185    238.5      242.6       247.2
+=========  =======  =========  ==========  =========
+
+By module, the boundary registers of the middle lanes sit at 533 to 545 ps on clk_half and those at
+the spine's ends later (``u_boundary7`` 655.4 ps mean, ``u_boundary3`` 606.9 ps), and on clk_core
+``u_boundary3``'s read registers are at 694.5 ps and the bank registers of ``u_cb4``, the east end,
+at up to 770.8 ps. 90% of the clk_core sinks lie between 534 and 692 ps. A trace of the latest sinks on
+global routes shows the cause. On the traced paths every H-tree branch point from level 0 to level 4
+stands within x 253 to 345 um, the middle of the spine, and the builder stopped branching at level 4 (CTS-0032, 8 to 12
+clusters a sub-region). The ends are then reached through one leaf-level wire each, buffered by the
+clock-net repair:
+
+==========================================  ==================  ===========  ==========
+sink                                        wire buffer         span (um)    delay (ps)
+==========================================  ==================  ===========  ==========
+``u_crossbar/bank_q[392]`` (clk_core)       ``max_length9396``  117 x 46     195
+``u_boundary7/seq_corr_data[25]`` (half)    ``wire9406``        139 x 93     147
+``u_boundary3/xbar_rdata[5]`` (clk_core)    ``max_length9398``  132 x 17     142
+==========================================  ==================  ===========  ==========
+
+The delay is from that buffer's output to the leaf buffer's output. An early sink such as
+``u_boundary6/tvalid`` reaches its leaf through level-4 buffers beside it, with no such wire.
