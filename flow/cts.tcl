@@ -55,11 +55,6 @@ if {$level eq "icterine_soa"} {
   root_buffer u_clkrst/u_half_gate/u_icg GCLK
   root_buffer u_clkrst/u_qtr_gate/u_icg GCLK
   set tree_options -no_insertion_delay
-  # The builder stopped branching at level 4 (CTS-0032, 8 to 12 clusters a sub-region) with every
-  # branch point within 25 um of the spine's middle, and reached the fenced boundary and bank registers at
-  # both ends through single leaf wires of 117 to 139 um that took 140 to 195 ps. Six levels are built
-  # whatever the cluster count, so that the branches reach the ends before the leaf wires start.
-  lappend tree_options -num_static_layers 6
 }
 # -repair_clock_nets buffers any long wire that the tree leaves: one level-3 net of an earlier top tree
 # carried 161 fF with a 974 ps wire to a leaf buffer.
