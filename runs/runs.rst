@@ -25,6 +25,7 @@ lane, 9a8e3df       route           +10.3     0          -3.0        0          
 top, 9a8e3df        cts (trial)
 top, 14ed3aa        place           -28.6     -0.04      -63.0                           12,862
 top, 1e379b4        place           +18.7     0          -0.2                            12,399
+top, e052c7f        place, cts      -37.8     -0.05      -63.0
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -44,3 +45,9 @@ throughput.rst.
 
 The top row of 1e379b4 is the placed top with the new grid and bump map of runs/top_ir.rst (area without
 taps), whose static drop estimate is 9.6 mV on VDD and 11.2 mV on VSS against 17.5 mV.
+
+The top row of e052c7f is the placement with each lane's boundary registers fenced beside its pins, on
+the lane's tree-stage views, and its trial tree, judged by its clock figures in top_cts.rst (sinks at
+507.2 to 770.8 ps on clk_core and 528.5 to 670.8 ps on clk_half at SS on global routes). Its worst
+setup is a lane's scan output over the north lane row and its worst hold a lane's write path into its
+SB bank, neither of them in a fenced module.

@@ -268,3 +268,61 @@ sink                                        wire buffer         span (um)    del
 
 The delay is from that buffer's output to the leaf buffer's output. An early sink such as
 ``u_boundary6/tvalid`` reaches its leaf through level-4 buffers beside it, with no such wire.
+
+Static H-tree levels (commit 3e390b2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree was built again on the same placement with ``-num_static_layers 6`` at the top, so that the
+upper levels of the H-tree are laid out over the whole sink region. The builder still stopped
+branching at level 4 (CTS-0032), and the average source-to-sink wire grew from 644 to 742 um on
+clk_core and from 662 to 710 um on clk_half. The balance stopped after 7 rounds with the lane group at
+576.2 ps, clk_core at 561.6 ps, clk_half at 551.9 ps and clk_qtr at 547.7 ps. The spread on placement
+estimates at SS was wider than on the first tree:
+
+=========  ===========================  ===========================
+clock      e052c7f (ps)                 3e390b2 (ps)
+=========  ===========================  ===========================
+clk_core   497.6-712.6, mean 561.9      422.4-660.3, mean 543.8
+clk_half   517.4-650.9, mean 559.4      469.4-663.3, mean 532.1
+clk_qtr    555.6-656.4, mean 574.7      487.5-591.3, mean 532.8
+=========  ===========================  ===========================
+
+The option was taken out again (commit 5702db2).
+
+Summary
+~~~~~~~
+
+==================================  ==================  ===============  ===============
+figure, SS                          13cdaa3             e052c7f          3e390b2
+==================================  ==================  ===============  ===============
+lane clock pins, global routes      329-332 ps          304.2-308.2 ps
+clk_core sinks, global routes       487.7-711.7 ps      507.2-770.8 ps
+clk_half sinks, global routes       512.8-713.4 ps      528.5-670.8 ps
+clk_core sinks, placement estimate                      497.6-712.6 ps   422.4-660.3 ps
+clk_half sinks, placement estimate                      517.4-650.9 ps   469.4-663.3 ps
+balance rounds                      10                  10               7
+setup WNS at placement              +18.7 ps (1e379b4)  -37.8 ps
+setup WNS, tree, global routes                          -195.1 ps
+hold WNS, tree, global routes                           -148.5 ps
+==================================  ==================  ===============  ===============
+
+At placement the worst setup path is ``u_lane4/scan_out[1]`` to the port ``scan_out[9]`` over the
+north lane row (245 ps in one wire), and the worst hold at FF is a lane's write path straight into its
+SB bank (-63.0 ps), which holds no top cell. On the tree the worst setup path runs from
+``u_crossbar/bank_q[403]`` to ``u_boundary4/xbar_rdata[19]`` (-195.1 ps, 109 endpoints failing on
+clk_core), and the worst hold is on clk_half (-148.5 ps, 1,288 endpoints), before hold repair.
+
+The boundary fences did what they were meant to: the boundary modules stand beside their lanes and
+none of them is spread along the spine. The skew is not closed. Its cause is now the tree builder,
+whose H-tree stays in the middle of the spine and reaches the sinks at both ends through single long
+leaf wires, and the bank registers, which the placement spreads as it spread the boundary registers.
+The next run should fence each bank's ``bank_q`` beside its SRAM's read pins, leaving the pin channel
+for the hold buffers, and feed the ends of the spine from the lane trunk's outer columns, which stand
+beside the fenced boundary registers, or from a tree of the flow's own, instead of leaving them to the
+builder's leaf wires.
+
+The tree database of e052c7f is pictured in runs/pictures/icterine_soa_cts.png, with the boundary
+fences as the dark bands along the lanes' pin edges and the top's logic in the middle of the spine.
+
+Not run: ``make top-hold`` and ``make top-grt`` on either tree, routing, the per-lane crossing-skew
+report and sign-off. The tree of 3e390b2 was judged on placement estimates only.
