@@ -276,8 +276,9 @@ The tree was built again on the same placement with ``-num_static_layers 6`` at 
 upper levels of the H-tree are laid out over the whole sink region. The builder still stopped
 branching at level 4 (CTS-0032), and the average source-to-sink wire grew from 644 to 742 um on
 clk_core and from 662 to 710 um on clk_half. The balance stopped after 7 rounds with the lane group at
-576.2 ps, clk_core at 561.6 ps, clk_half at 551.9 ps and clk_qtr at 547.7 ps. The spread on placement
-estimates at SS was wider than on the first tree:
+576.2 ps, clk_core at 561.6 ps, clk_half at 551.9 ps and clk_qtr at 547.7 ps. The spread at SS was no
+narrower than on the first tree, on placement estimates and on global routes alike (``cts_routed.latency.rpt``: clk_core 435.8 to 697.7 ps, clk_half 477.3 to
+692.8 ps, the lane pins at 303.2 to 306.9 ps). On placement estimates:
 
 =========  ===========================  ===========================
 clock      e052c7f (ps)                 3e390b2 (ps)
@@ -295,15 +296,15 @@ Summary
 ==================================  ==================  ===============  ===============
 figure, SS                          13cdaa3             e052c7f          3e390b2
 ==================================  ==================  ===============  ===============
-lane clock pins, global routes      329-332 ps          304.2-308.2 ps
-clk_core sinks, global routes       487.7-711.7 ps      507.2-770.8 ps
-clk_half sinks, global routes       512.8-713.4 ps      528.5-670.8 ps
+lane clock pins, global routes      329-332 ps          304.2-308.2 ps   303.2-306.9 ps
+clk_core sinks, global routes       487.7-711.7 ps      507.2-770.8 ps   435.8-697.7 ps
+clk_half sinks, global routes       512.8-713.4 ps      528.5-670.8 ps   477.3-692.8 ps
 clk_core sinks, placement estimate                      497.6-712.6 ps   422.4-660.3 ps
 clk_half sinks, placement estimate                      517.4-650.9 ps   469.4-663.3 ps
 balance rounds                      10                  10               7
 setup WNS at placement              +18.7 ps (1e379b4)  -37.8 ps
-setup WNS, tree, global routes                          -195.1 ps
-hold WNS, tree, global routes                           -148.5 ps
+setup WNS, tree, global routes                          -195.1 ps        -179.3 ps
+hold WNS, tree, global routes                           -148.5 ps        -135.9 ps
 ==================================  ==================  ===============  ===============
 
 At placement the worst setup path is ``u_lane4/scan_out[1]`` to the port ``scan_out[9]`` over the
@@ -324,5 +325,8 @@ builder's leaf wires.
 The tree database of e052c7f is pictured in runs/pictures/icterine_soa_cts.png, with the boundary
 fences as the dark bands along the lanes' pin edges and the top's logic in the middle of the spine.
 
+On e052c7f the tree stage took 84 s and the balance stage, with its repair and the figures on global
+routes, 2,288 s (2,073 s on 3e390b2).
+
 Not run: ``make top-hold`` and ``make top-grt`` on either tree, routing, the per-lane crossing-skew
-report and sign-off. The tree of 3e390b2 was judged on placement estimates only.
+report and sign-off.
