@@ -231,16 +231,19 @@ closes it, or the row of signoff/pending that keeps it open.
        1,334.5 ps into the CORDIC.
      - Every lane pin meets a top register beside the lane, and the CORDIC's
        input is registered.
-     - Open: placed top of 14ed3aa at -28.6 ps with ideal clocks, but the
-       boundary registers spread 340 um along the spine (run record *Top
-       clock tree*), so no routed top yet.
+     - Open: the boundary registers are fenced beside their lanes' pins
+       (placed top of e052c7f, -37.8 ps with ideal clocks, run record *Top
+       clock tree*), but no top has been routed yet.
    * - CL2
      - The lane view was written with ``test_mode`` high and with derates,
        and the fast view could carry slow delays.
      - Dividers are clock gates with one clock path in both modes, and each
        view is written in a session of its own without derates or
        uncertainty.
-     - Open: no view of a routed lane of the present RTL.
+     - Views of the signed-off lane database, one corner a session, written
+       by ``make lane-views`` and ``make handoff-lane`` (run record *Lane
+       global and detailed routing*, section *Sign-off*). Their use at a
+       routed top is open.
    * - CL3
      - The flow read +83.5 ps where sign-off read -109.5 ps on one lane.
      - The flow extracts as sign-off does and reads the SPEF back per corner.
@@ -249,29 +252,32 @@ closes it, or the row of signoff/pending that keeps it open.
      - Hold was repaired at FF alone and missed at SS.
      - Four hold sessions (both modes at both corners), and a post-route
        hold ECO.
-     - Open: the lane of 9a8e3df misses hold by 3.0 ps at SS after routing
-       and its ECO crashes (run record *Lane global and detailed routing*).
+     - Lane: hold +4.1 ps over every corner and mode in sign-off after a
+       post-route ECO by Vt swaps (run record *Lane global and detailed
+       routing*, sections *Post-route ECO* and *Sign-off*). Top: open.
    * - CL5
      - The lane's divided branch and the top's trunk were far over the
        clock budget.
      - Divider gates on the clk_core tree, a buffered root at the lane pin,
        a repeated trunk with a non-default rule.
-     - Lane: 284.4 ps at most after the tree (run record *Lane global and detailed routing*).
-       Top: open, lane pins at 330 ps against 250 ps (run record *Top clock
-       tree*).
+     - Lane: skew 52.1 ps at SS on the signed-off database, latest
+       registers 318.4 ps from the pin against 300 ps (run record *Lane
+       global and detailed routing*). Top: open, lane pins at 304-308 ps
+       against 250 ps (run record *Top clock tree*).
    * - CL6
      - The balance on placement means left the lanes 150 ps ahead and cost
        13,944 hold buffers.
      - Balance on global routes, a group held once within most of a step.
      - Trial tree of 13cdaa3: four groups within 6 ps of 581 ps. The top's
-       own spread of 224 ps stays open.
+       own spread, 264 ps on clk_core with fenced boundary registers
+       (e052c7f), stays open.
    * - CL7
      - Setup repair fixed the worst endpoint only, and Vt recovery cut SLVT
        to 1.1%.
      - Every endpoint is repaired with a margin, and recovery stops at 25%
        SLVT of logic cells.
-     - Lane of 9a8e3df: 25.0% SLVT and +13.1 ps after routing (run record
-       *Lane global and detailed routing*).
+     - Lane sign-off: 25.0% SLVT of logic cells and setup +7.5 ps over
+       every corner (run record *Lane global and detailed routing*).
    * - CL8
      - Records claimed figures beyond their runs.
      - Each figure in the README and the pending list names its run and
