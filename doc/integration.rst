@@ -494,19 +494,23 @@ earliest register of a domain.
      - not measured
    * - lane clock pins
      - plan 250 ps, pins within 20 ps
-     - 329 to 332 ps (a)
+     - 329 to 332 ps (a), 304.2 to 308.2 ps with fenced boundary registers (e)
      - not measured
    * - lane clk_core, from the lane pin
      - plan 310 ps, skew 80 ps
-     - 257.7 to 284.4 ps, mean 271.7, skew 26.7 ps (b)
-     - not measured
+     - 266.3 to 318.4 ps, mean 284.2, skew 52.1 ps (b)
+     - 158.2 to 195.4 ps, mean 180.3, skew 37.2 ps (b)
    * - lane clk_half, from the lane pin
      - plan 310 ps, skew 80 ps
-     - 260.1 to 283.6 ps, mean 269.7, skew 23.5 ps (b)
-     - not measured
+     - 280.8 to 312.7 ps, mean 291.6, skew 31.9 ps (b)
+     - 165.0 to 197.0 ps, mean 178.8, skew 32.0 ps (b)
+   * - lane crossings, clk_core and clk_half
+     - skew 100 ps
+     - 26.7 ps to clk_half, 25.0 ps to clk_core (b)
+     - 30.6 and 29.3 ps (b)
    * - lane registers, from the top's port
      - 595 ps (clk_core), 714 ps (clk_half)
-     - about 581 ps mean (a), up to 616.4 ps clk_core and 615.6 ps clk_half
+     - about 581 ps mean (a), up to 626.6 ps clk_core and 620.9 ps clk_half
        (c)
      - not measured
    * - crossing registers, top to lane
@@ -519,21 +523,32 @@ routes (runs/top_cts.rst, section Trial tree of commit 13cdaa3). The skews are
 the spreads of its sink table. Hold, routing and the crossing-skew report were
 not run on that tree.
 
-(b) The lane rebuilt from RTL 9a8e3df, tree stage (runs/lane_route.rst,
-section Rebuild on RTL 9a8e3df). Only the slow corner was run on it.
+(b) ``scripts/clock_report.tcl`` on the lane's final database of its
+sign-off run (commit c32fc25, SIGNOFF OPEN on its throughput goal alone) with
+sign-off's SPEF of each corner, counted from the lane's clock pin
+(runs/lane_route.rst, section Sign-off). These are hand-off figures of the
+lane.
 
-(c) Derived here from (a) and (b): the latest lane pin (332 ps) plus the
-latest lane register of each clock (284.4 and 283.6 ps). The clk_core figure
-is over its 595 ps budget. The mean of 581 ps is the lane group of (a).
+(c) Derived here from (e) and (b): the latest lane pin with fenced boundary
+registers (308.2 ps) plus the latest lane register of each clock (318.4 and
+312.7 ps). The clk_core figure is over its 595 ps budget. The mean of 581 ps
+is the lane group of (a).
 
 (d) Flat timing of ``make signoff`` on commit 5695c36, routed, on sign-off's
 parasitics (runs/make_signoff.rst, section Own checks). That tree is the one
 that the trial tree (a) replaces. Its top clk_core registers stood at 918.3 ps
 mean and 1,272.5 ps at most, with 450.4 ps of skew, at SS.
 
-The top's clk_core and clk_half skews of (a) come from each lane's boundary
-registers, which are spread 340 um along the spine instead of beside the
-lane's pins. A fence for them is the planned change (runs/top_cts.rst).
+(e) Trial tree on the placed top of commit e052c7f, which fences each lane's
+boundary registers beside its pins, on global routes (runs/top_cts.rst). Its
+top clk_core registers spread from 507.2 to 770.8 ps and its clk_half
+registers from 528.5 to 670.8 ps at SS.
+
+The top's clk_core and clk_half skews of (a) came from each lane's boundary
+registers, spread 340 um along the spine. With them fenced beside the lane's
+pins (e), the spread remains, because the tree builder stops branching in the
+spine's middle and reaches both ends through long leaf wires, and the
+crossbar's bank registers are spread up to 345 um (runs/top_cts.rst).
 
 Power
 -----
@@ -686,7 +701,7 @@ of the pclk period (1,000 ps).
 Open items
 ----------
 
-The rows of ``signoff/pending`` at commit 2baf9d6 are listed below as they
+The rows of ``signoff/pending`` at commit 44b051b are listed below as they
 concern the chip. Each is a miss of the last sign-off or a check still to run,
 and each stays open until sign-off of the final databases.
 
@@ -697,24 +712,14 @@ and each stays open until sign-off of the final databases.
    * - item
      - latest figure and run
      - what it means for the chip
-   * - lane routing and shorts
-     - 377 router violations and 43 shorts in the last signed-off lane (flow
-       of commit 1dd141a). The lane rebuilt from RTL 9a8e3df routes with none,
-       but its post-route ECO crashes in detailed routing
-       (runs/lane_route.rst).
-     - no final lane database, so no GDS, SPEF or final Liberty of the lane
-       and of the top
-   * - lane timing
-     - setup -109.5 ps and hold -72.6 ps at SS at sign-off of the flow of
-       1dd141a. The rebuild reads setup +13.1 ps (clk_core) and +10.3 ps
-       (clk_half) and hold -1.5 and -3.0 ps at SS before its ECO, with the
-       fast corner not run.
-     - lane timing models of the release are not yet final
-   * - lane clocks and slew
-     - clock-pin slew 78.9 ps at TT and data slew up to 0.770 ns at SS on 118
-       pins (sign-off of 1dd141a). The rebuild's one slew repair is not in a
-       database.
-     - none beyond the lane's sign-off
+   * - lane
+     - SIGNOFF OPEN at commit c32fc25: every check of the layout and the
+       design passes (setup +7.5 ps, hold +4.1 ps over all corners and modes),
+       and the throughput goal below is the one open item
+       (runs/lane_route.rst). Its latest registers are 318.4 ps (clk_core) and
+       312.7 ps (clk_half) from the lane pin at SS, against the plan's 300 ps.
+     - the lane's views in ``build/handoff/soa_lane`` come from this database;
+       the top has not been routed on them
    * - top timing
      - setup -1,334.5 ps at SS on 1,749 endpoints (lane output
        ``reg_cross_q[3]`` to the CORDIC), hold -412.3 ps at SS, shift-mode
@@ -732,9 +737,9 @@ and each stays open until sign-off of the final databases.
        sign-off's limit, which takes from the port budgets of the pin table
    * - clock insertion and skew
      - top clk_core up to 1,272.5 ps, skew 450.4 ps, skew across the
-       hierarchy 304.1 ps at SS (5695c36). The trial tree of 13cdaa3 holds
-       every clock's mean near 580 ps, but the top's registers spread over
-       200 ps.
+       hierarchy 304.1 ps at SS (5695c36). The trial tree of e052c7f, with
+       fenced boundary registers, spreads the top's registers over 264 ps
+       (clk_core) and 142 ps (clk_half).
      - the clock table is not yet within its budgets (Clock insertion and
        skew)
    * - top slew
@@ -766,8 +771,9 @@ and each stays open until sign-off of the final databases.
        The RTL now holds it as 4 bits, awaiting a routed top.
      - none once signed off
    * - levels
-     - the top cannot pass its levels check while the lane's own run fails
-     - follows the lane rows
+     - the lane's run is SIGNOFF OPEN on its throughput goal, and the top has
+       not been routed on that lane
+     - follows the lane row
    * - throughput goals
      - ``capture_interval_cycles`` 328 against 318.75 and
        ``lane_capture_cycles`` 2,628 against 2,550 core cycles (bench on
@@ -781,8 +787,9 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final databases
 (``build/flow/<level>/final.odb`` and ``final.gds``) into
 ``build/handoff/<level>``, for ``soa_lane`` and ``icterine_soa``
-(``flow/handoff.mk``, ``flow/handoff.tcl``). Neither final database exists
-yet, so the target cannot run for the release. Each corner is written in an
+(``flow/handoff.mk``, ``flow/handoff.tcl``). ``make handoff-lane`` has run on
+the lane's final database of commit c32fc25. The top has no final database,
+so ``make handoff-top`` cannot run for the release yet. Each corner is written in an
 OpenROAD session of its own, with its log in
 ``build/flow/<level>/handoff_<corner>.log``, because a timing model written
 with several corners loaded takes the slow clock-to-output at every corner.

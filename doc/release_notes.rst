@@ -58,22 +58,24 @@ section Targets). All twelve top testbench runs pass (runs/mutants.rst,
 section Stage 2 and window saturation), and both levels pass the coverage bar
 of 90% of lines and branches (runs/coverage.rst).
 
-The physical checks do not pass yet. The lane rebuilt from RTL 9a8e3df routes
-with no router violations, but its post-route ECO crashes, so neither level
-has a final database. The open items, each with its latest figure and run,
+The lane's physical checks pass: its sign-off run on commit c32fc25 ends in
+SIGNOFF OPEN, with every check of the layout and the design passing and its
+throughput goal the one open item. The top has not been routed on that lane,
+so it has no final database. The open items, each with its latest figure and run,
 are listed in *Icterine-SOA integration notes*, section Open items. In
 summary:
 
-- lane: 377 router violations and 43 shorts, setup -109.5 ps and hold -72.6 ps
-  at SS in the last signed-off lane (flow of 1dd141a). The rebuild reads
-  +13.1 ps setup and -3.0 ps hold at SS before its ECO.
+- lane: SIGNOFF OPEN on its throughput goal (setup +7.5 ps and hold +4.1 ps
+  over all corners and modes, runs/lane_route.rst). Its latest registers are
+  318.4 ps (clk_core) and 312.7 ps (clk_half) from its clock pin at SS,
+  against the plan's 300 ps.
 - top: setup -1,334.5 ps and hold -412.3 ps at SS, shift-mode hold -1,559 ps
   and a static IR drop of 5.37% against 2.5% (``make signoff`` on 5695c36).
   The present grid estimates 1.60% on a placed top.
 - clocks: top clk_core insertion up to 1,272.5 ps against 595 ps and skew
   across the hierarchy 304.1 ps against 100 ps (5695c36). The trial tree of
-  13cdaa3 holds the means near 580 ps but spreads the top's registers over
-  200 ps.
+  e052c7f, with each lane's boundary registers fenced beside its pins, spreads
+  the top's clk_core registers over 264 ps (runs/top_cts.rst).
 - DRC: two M4.S.2 markers by the pin edge of ``u_lane2``.
 - register equivalence and the reset synchroniser: changed in the RTL, waiting
   for a routed top.
