@@ -81,9 +81,11 @@ summary:
   for a routed top.
 - throughput: one capture per 328 core cycles against 318.75, and 2,628 core
   cycles a lane against 2,550 (bench on 14ed3aa, runs/throughput.rst).
-- mutants: at a release the lane testbench does not count, and the lane's
-  mutant figure stays at 25 of 30 against a bar of 26 (runs/mutants.rst). No
-  row of ``signoff/pending`` covers it.
+- mutants: ``signoff run --release`` on the lane (commit 44b051b) fails its
+  mutant bar with 25 of 30 caught (83.3% against 85%) by the lane's own bench,
+  and its throughput goal (runs/lane_route.rst, section Release bars). The
+  normal run passes the mutant check, so no row of ``signoff/pending`` can
+  hold it.
 
 Known limitations
 -----------------

@@ -204,3 +204,22 @@ Skew is within the 80 ps of a lane's domain and the crossings within 100 ps. The
 means are under it. The floorplan report on the same database gives 25.0% SLVT among logic cells and
 64.6% utilization. ``make handoff-lane`` wrote the lane's views from this database into
 ``build/handoff/soa_lane``.
+
+Release bars
+------------
+
+``signoff run signoff/soa_lane.toml -j 7 --release`` on the same database and commit 44b051b (3,260 s)
+passed every check of the layout and the design again, and failed on two items:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 3169 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (6 others proved equivalent)
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail bench_lane_capture_cycles: 2628 (at most 2550)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL soa_lane (not signed off): 26 passed; failed: mutants, goals
+
+At a release the mutant bar binds on the lane's own bench, which catches 25 of the 30 drawn mutants
+against 26 needed. The survivors are those of runs/mutants.rst, where six of them are shown to change no
+output that the lane's pins can show. The throughput goal is the open item of the normal run.
