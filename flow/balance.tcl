@@ -17,27 +17,36 @@ set_propagated_clock [all_clocks]
 # the lane's own insertion delay.
 if {$level eq "soa_lane"} {
   set dividers [divider_gates u_div/u_half_gate/u_icg]
-} else {
-  set dividers [divider_gates {u_clkrst/u_half_gate/u_icg u_clkrst/u_qtr_gate/u_icg}]
-}
-set divider_pins [lmap item $dividers {string cat [[[lindex $item 0] getInst] getName] /CLK}]
-if {$level eq "soa_lane"} {
+  set divider_pins [lmap item $dividers {string cat [[[lindex $item 0] getInst] getName] /CLK}]
   set core_net [[[ord::get_db_block] findBTerm clk_core] getNet]
   set half_net [mux_net u_div/u_half_gate/u_icg GCLK]
   balance_trees [list \
     [list clk_core clock $divider_pins 0 [tree_roots $core_net]] \
     [list clk_half clock {} 0 [tree_roots $half_net]]]
 } else {
-  set core_net [root_net u_clkrst/u_core_mux/u_mux]
-  set half_net [root_net u_clkrst/u_half_gate/u_icg]
-  set qtr_net [root_net u_clkrst/u_qtr_gate/u_icg]
   # A top built on the lane's early views reads the latency from the lane report named in LANE_LATENCY,
   # such as the lane's cts.latency.rpt.
   set lane_report [file dirname $build_dir]/soa_lane/eco.latency.rpt
   if {[info exists ::env(LANE_LATENCY)]} { set lane_report $::env(LANE_LATENCY) }
   set lane_latency [lane_insertion $lane_report]
   set lane_pins [lmap index {0 1 2 3 4 5 6 7} {string cat u_lane $index /clk_core}]
-  set trunk_input [[[ord::get_db_block] findInst lane_clock_0] findITerm A]
+  set lane_roots [lmap index {0 1 2 3 4 5 6 7} {
+    set iterm [[[ord::get_db_block] findInst u_lane$index] findITerm clk_core]
+    list [$iterm getNet] [list $iterm]
+  }]
+
+  # one group a tap, so that each column of the spine meets the lanes on its own
+  set groups {}
+  foreach clock {clk_core clk_half clk_qtr} {
+    foreach tap [[ord::get_db_block] getInsts] {
+      if {![string match ${clock}_tap_* [$tap getName]]} continue
+      set net [[$tap findITerm Y] getNet]
+      # a tap of a few registers may drive them with no tree buffer, and is then delayed at its registers
+      if {[catch {tree_roots $net} roots]} { set roots [list [list $net [net_sinks $net]]] }
+      lappend groups [list [$tap getName] tap [list $clock [tap_sinks $net]] 0 $roots]
+    }
+  }
+  lappend groups [list lane pins $lane_pins $lane_latency $lane_roots]
 
   # The trunk is judged on global routes, which give its M6 and M7 wires and their non-default rule:
   # placement estimates on M5 put the lane pins 140 ps later than the routes did.
@@ -45,12 +54,7 @@ if {$level eq "soa_lane"} {
   set_global_routing_layer_adjustment M3 0.25
   set_global_routing_layer_adjustment M4-$max_layer 0.1
   global_route -congestion_iterations 10
-  balance_trees [list \
-    [list clk_core clock $divider_pins 0 [tree_roots $core_net]] \
-    [list clk_half clock {} 0 [tree_roots $half_net]] \
-    [list clk_qtr clock {} 0 [tree_roots $qtr_net]] \
-    [list lane pins $lane_pins $lane_latency [list [list [$trunk_input getNet] [list $trunk_input]]]]] \
-    slow 8.0 1
+  balance_trees $groups slow 8.0 1 1
 }
 detailed_placement
 

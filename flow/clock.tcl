@@ -83,6 +83,7 @@ proc tree_leaf_buffers {root} {
       set drives_register 0
       foreach load [$out getITerms] {
         set master [[$load getInst] getMaster]
+        if {[$master isBlock]} continue
         if {[$master isSequential] || [string match ICG* [$master getName]]} { set drives_register 1 }
       }
       if {$drives_register} { lappend leaves $inst }
@@ -140,8 +141,8 @@ proc reattach {items} {
 }
 
 # tree balance
-# Each group is a clock whose registers' mean latency is measured, or the lane trunk, whose latency is the
-# lane pins' mean arrival plus the lane's own insertion delay. Groups ahead of the latest get buffers
+# Each group is a clock or a tap whose registers' mean latency is measured, or the lane pins, whose
+# latency is their mean arrival plus the lane's own insertion delay. Groups ahead of the latest get buffers
 # between their root net and the tree's first buffers.
 proc group_latency {group corner} {
   global balance_latencies
@@ -151,6 +152,14 @@ proc group_latency {group corner} {
     dict for {pin corners} [dict get $balance_latencies $name] {
       if {[lsearch -exact $pins [sta::get_full_name $pin]] >= 0} continue
       lappend values [expr {[dict get $corners $corner] * 1e12}]
+    }
+  } elseif {$kind eq "tap"} {
+    lassign $pins clock members
+    set values {}
+    dict for {pin corners} [dict get $balance_latencies $clock] {
+      if {[dict exists $members [sta::sta_to_db_pin $pin]]} {
+        lappend values [expr {[dict get $corners $corner] * 1e12}]
+      }
     }
   } else {
     # a block's clock pin has no path tags to read, so its arrival comes from the pin's properties
@@ -174,16 +183,28 @@ proc delay_tree {name net sinks} {
     $sink disconnect
     $sink connect $delayed
   }
-  $buffer setLocation {*}[[[lindex $sinks 0] getInst] getLocation]
+  # beside a block's pin rather than at the block's origin
+  set first [lindex $sinks 0]
+  if {[[[$first getInst] getMaster] isBlock]} {
+    lassign [$first getAvgXY] found x y
+  } else {
+    lassign [[$first getInst] getLocation] x y
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $delayed
 }
 
 # groups: {name kind skip-or-pins extra roots}, where each root is a net and the tree buffers on it
 # With routed set, the latencies come from global routes, kept up to date incrementally.
-proc balance_trees {groups {corner slow} {tolerance 8.0} {routed 0}} {
+# Anchored, the target is the latest group that has not been delayed, so that a delayed group that
+# overshoots does not raise it: with the latest group of each round as the target, the top's 26 groups
+# overtook each other in turn and climbed 150 ps together in 40 rounds. A group then stays if it lags by
+# less than half of its step, and one that lags by several steps gets as many buffers at once, up to four.
+proc balance_trees {groups {corner slow} {tolerance 8.0} {routed 0} {anchored 0}} {
   global balance_latencies
   set steps {}
+  set delayed {}
   set previous {}
   for {set round 0} {$round < 40} {incr round} {
     if {$routed} {
@@ -193,12 +214,17 @@ proc balance_trees {groups {corner slow} {tolerance 8.0} {routed 0}} {
     }
     set balance_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     set latencies [lmap group $groups {group_latency $group $corner}]
-    set target [tcl::mathfunc::max {*}$latencies]
-    puts "balance_trees: round $round, [join [lmap group $groups latency $latencies {format "%s %.1f" [lindex $group 0] $latency}] {, }] ps"
+    set anchors {}
+    foreach group $groups latency $latencies {
+      if {!$anchored || ![dict exists $delayed [lindex $group 0]]} { lappend anchors $latency }
+    }
+    set target [tcl::mathfunc::max {*}$anchors]
+    puts "balance_trees: round $round, target [format %.1f $target], [join [lmap group $groups latency $latencies {format "%s %.1f" [lindex $group 0] $latency}] {, }] ps"
     foreach group $groups latency $latencies {
       set name [lindex $group 0]
-      if {[dict exists $previous $name] && [dict get $previous $name] ne ""} {
-        dict set steps $name [expr {$latency - [dict get $previous $name]}]
+      if {[dict exists $previous $name]} {
+        lassign [dict get $previous $name] before count
+        dict set steps $name [expr {($latency - $before) / $count}]
       }
     }
     set previous {}
@@ -207,17 +233,29 @@ proc balance_trees {groups {corner slow} {tolerance 8.0} {routed 0}} {
     # A delay buffer moves a group by one step, so a group that lags the target by less than most of
     # a step stays: two groups otherwise overtook each other in turn and climbed 340 ps together.
     set limit $tolerance
-    foreach step [dict values $steps] { set limit [expr {max($limit, 0.75 * $step)}] }
+    if {!$anchored} {
+      foreach step [dict values $steps] { set limit [expr {max($limit, 0.75 * $step)}] }
+    }
     if {$routed} { global_route -start_incremental }
     foreach group $groups latency $latencies {
       lassign $group name kind pins extra roots
-      dict set previous $name ""
-      if {$target - $latency > $limit} {
-        dict set previous $name $latency
-        set roots [lmap root $roots {
-          lassign $root net sinks
-          list [delay_tree $name $net $sinks] $sinks
-        }]
+      set lag [expr {$target - $latency}]
+      set count 1
+      if {$anchored} {
+        set step 24.0
+        if {[dict exists $steps $name]} { set step [expr {max(5.0, [dict get $steps $name])}] }
+        set limit [expr {max($tolerance, $step / 2.0)}]
+        set count [expr {max(1, min(4, int($lag / $step + 0.5)))}]
+      }
+      if {$lag > $limit} {
+        dict set previous $name [list $latency $count]
+        dict set delayed $name 1
+        for {set index 0} {$index < $count} {incr index} {
+          set roots [lmap root $roots {
+            lassign $root net sinks
+            list [delay_tree $name $net $sinks] $sinks
+          }]
+        }
         incr moved
       }
       lappend next [list $name $kind $pins $extra $roots]
@@ -270,25 +308,6 @@ proc lane_insertion {report} {
   return $mean
 }
 
-# a buffer that takes over every load of a clock mux or gate
-proc root_buffer {mux {pin Y}} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $mux]
-  set net [[$inst findITerm $pin] getNet]
-  set name [string map {/ _} $mux]_root
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
-  set rooted [odb::dbNet_create $block ${name}_net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    $iterm disconnect
-    $iterm connect $rooted
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $rooted
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-}
-
 # a buffer beside a clock port that takes over every load of the port's net but those given
 proc port_buffer {port keep} {
   set block [ord::get_db_block]
@@ -309,15 +328,12 @@ proc port_buffer {port keep} {
   detailed_placement
 }
 
-proc root_net {mux} {
-  set name [string map {/ _} $mux]_root
-  return [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
-}
-
 proc htree_buffer {x y input} {
-  upvar 1 block block master master count count
-  set buffer [odb::dbInst_create $block $master lane_clock_$count]
-  set net [odb::dbNet_create $block lane_clock_${count}_net]
+  upvar 1 block block master master count count prefix prefix
+  set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+  set net [odb::dbNet_create $block ${prefix}_${count}_net]
+  # A new net is a signal net to the global router, which then routed trunk nets on M2 and M3.
+  $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -351,7 +367,7 @@ proc in_boxes {x y boxes} {
 # A repeated wire along a path of points from a net: a buffer every step along the path wherever the
 # spot is free of macros and the end is more than half a step away, and one at the end.
 proc repeated_path {net points step boxes} {
-  upvar 1 block block master master count count
+  upvar 1 block block master master count count prefix prefix
   set total 0.0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
     set total [expr {$total + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
@@ -377,23 +393,15 @@ proc repeated_path {net points step boxes} {
   return [htree_buffer $x $y $net]
 }
 
-# lane clock trunk by hand
-# The lane clock pins face the spine in pairs, one lane of each row in every column. A trunk runs from
-# the root down the middle channel to the middle of the spine, and a balanced tree spreads from there to
-# a buffer in each column, which drives the column's two pins. A strong buffer beside the root drives the
-# trunk through the channel, which holds no cells, and every branch is repeated about every 200 um
-# wherever no macro stands. The trunk's wires carry twice the width and spacing. With a buffer every
-# 100 um and one beside each pin, global routes put the pins at 385 ps at SS, over the 250 ps that the
-# clock budget gives, with seven buffers from the root at about 40 ps each.
-proc lane_htree {lanes root_net} {
+# spine trunks by hand
+# The lane clock pins face the spine in pairs, one lane of each row in every column. A trunk runs from a
+# clock's root down the middle channel to the middle of the spine, and a balanced tree spreads from there
+# to a buffer in each column. A strong buffer beside the root drives the trunk through the channel, which
+# holds no cells, and every branch is repeated about every 200 um wherever no macro stands. With a buffer
+# every 100 um and one beside each pin, global routes put the lane pins at 385 ps at SS, with seven
+# buffers from the root at about 40 ps each.
+proc spine_geometry {lanes} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-  set count 0
-  set step 200.0
-  # Wide enough that the 10 um channels between lanes, which hold no cells, count as blocked.
-  set boxes [macro_boxes 5.5]
-
-  # pin positions by column
   set columns {}
   foreach lane $lanes {
     lassign [[[$block findInst $lane] findITerm clk_core] getAvgXY] found x y
@@ -401,15 +409,28 @@ proc lane_htree {lanes root_net} {
   }
   set xs [lsort -real [lmap {key pins} $columns {lindex $pins 0 1}]]
   set ys [lsort -real [concat {*}[lmap {key pins} $columns {lmap pin $pins {lindex $pin 2}}]]]
-  set spine_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}]
-  set middle_x [expr {([lindex $xs 1] + [lindex $xs 2]) / 2.0}]
 
   # the middle channel, between the second and third lane of the north row
   set west [[$block findInst [lindex $lanes 1]] getBBox]
   set east [[$block findInst [lindex $lanes 2]] getBBox]
-  set channel_x [expr {([ord::dbu_to_microns [$west xMax]] + [ord::dbu_to_microns [$east xMin]]) / 2.0}]
+  set north_y [tcl::mathfunc::min {*}[lmap lane [lrange $lanes 0 3] {ord::dbu_to_microns [[[$block findInst $lane] getBBox] yMin]}]]
+  set south_y [tcl::mathfunc::max {*}[lmap lane [lrange $lanes 4 7] {ord::dbu_to_microns [[[$block findInst $lane] getBBox] yMax]}]]
+  return [dict create columns $columns xs $xs north_y $north_y south_y $south_y \
+    spine_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}] \
+    middle_x [expr {([lindex $xs 1] + [lindex $xs 2]) / 2.0}] \
+    channel_x [expr {([ord::dbu_to_microns [$west xMax]] + [ord::dbu_to_microns [$east xMin]]) / 2.0}]]
+}
 
-  # trunk from the root
+# a trunk from a root net to the four columns, whose nets it returns in column order after the net at the
+# middle of the spine
+proc spine_trunk {prefix root_net geometry} {
+  set block [ord::get_db_block]
+  set count 0
+  set step 200.0
+  # Wide enough that the 10 um channels between lanes, which hold no cells, count as blocked.
+  set boxes [macro_boxes 5.5]
+  dict with geometry {}
+
   set driver [[$root_net getFirstOutput] getInst]
   lassign [$driver getLocation] root_x root_y
   set root_x [ord::dbu_to_microns $root_x]
@@ -419,47 +440,159 @@ proc lane_htree {lanes root_net} {
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   set net [repeated_path $net [list [list $root_x $root_y] [list $channel_x $root_y] \
     [list $channel_x $spine_y] [list $middle_x $spine_y]] $step $boxes]
-  set trunk $count
 
-  # two halves, four columns, a buffer beside each pin
+  set column_nets [list $net]
   foreach half {{0 1} {2 3}} {
     set half_x [expr {([lindex $xs [lindex $half 0]] + [lindex $xs [lindex $half 1]]) / 2.0}]
     set half_net [repeated_path $net [list [list $middle_x $spine_y] [list $half_x $spine_y]] $step $boxes]
     foreach index $half {
       set column_x [lindex $xs $index]
-      set column_net [repeated_path $half_net [list [list $half_x $spine_y] [list $column_x $spine_y]] $step $boxes]
-      dict for {key pins} $columns {
-        if {abs([lindex $pins 0 1] - $column_x) > 1.0} continue
-        foreach pin $pins {
-          lassign $pin lane x y
-          set offset [expr {$y > $spine_y ? -3.0 : 3.0}]
-          set pin_net $column_net
-          if {abs($y - $spine_y) + abs($x - $column_x) > $step} {
-            set pin_net [repeated_path $column_net [list [list $column_x $spine_y] [list $x [expr {$y + $offset}]]] $step $boxes]
-          }
-          set iterm [[$block findInst $lane] findITerm clk_core]
-          $iterm disconnect
-          $iterm connect $pin_net
-        }
+      lappend column_nets [repeated_path $half_net [list [list $half_x $spine_y] [list $column_x $spine_y]] $step $boxes]
+    }
+  }
+
+  # The trunk's wires get twice the width and spacing on the layers the tree may use, which halves their
+  # resistance and their coupling over the 200 um steps.
+  if {[$block findNonDefaultRule trunk_2w2s] eq "NULL"} {
+    set tech [ord::get_db_tech]
+    set widths {}
+    set spacings {}
+    foreach name {M4 M5 M6 M7} {
+      set layer [$tech findLayer $name]
+      lappend widths $name [expr {2.0 * [ord::dbu_to_microns [$layer getWidth]]}]
+      lappend spacings $name [expr {2.0 * [ord::dbu_to_microns [$layer getSpacing]]}]
+    }
+    create_ndr -name trunk_2w2s -width $widths -spacing $spacings
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    assign_ndr -ndr trunk_2w2s -net ${prefix}_${index}_net
+  }
+  puts "spine_trunk: $prefix, $count buffers"
+  return $column_nets
+}
+
+# each column's two lane clock pins on the column's trunk net
+proc spine_lane_pins {trunk_nets geometry} {
+  set column_nets [lrange $trunk_nets 1 end]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set prefix lane_pin_clock
+  set count 0
+  set step 200.0
+  set boxes [macro_boxes 5.5]
+  dict with geometry {}
+  foreach column_x $xs column_net $column_nets {
+    dict for {key pins} $columns {
+      if {abs([lindex $pins 0 1] - $column_x) > 1.0} continue
+      foreach pin $pins {
+        lassign $pin lane x y
+        set offset [expr {$y > $spine_y ? -3.0 : 3.0}]
+        # The global router keeps a clock net on the clock layers only if it reaches no sink, and a lane
+        # pin is one: with the pins on the column nets, three of the four columns were routed on M2 and
+        # M3 and their pins came 100 ps late. Each pin gets a buffer of its own beside it.
+        set pin_net [repeated_path $column_net [list [list $column_x $spine_y] [list $x [expr {$y + $offset}]]] $step $boxes]
+        set iterm [[$block findInst $lane] findITerm clk_core]
+        $iterm disconnect
+        $iterm connect $pin_net
       }
     }
   }
-  detailed_placement
-
-  # The trunk's wires get twice the width and spacing on the layers the tree may use, which halves their
-  # resistance and their coupling over the 100 um steps.
-  set tech [ord::get_db_tech]
-  set widths {}
-  set spacings {}
-  foreach name {M4 M5 M6 M7} {
-    set layer [$tech findLayer $name]
-    lappend widths $name [expr {2.0 * [ord::dbu_to_microns [$layer getWidth]]}]
-    lappend spacings $name [expr {2.0 * [ord::dbu_to_microns [$layer getSpacing]]}]
-  }
-  create_ndr -name trunk_2w2s -width $widths -spacing $spacings
   for {set index 0} {$index < $count} {incr index} {
-    assign_ndr -ndr trunk_2w2s -net lane_clock_${index}_net
+    assign_ndr -ndr trunk_2w2s -net ${prefix}_${index}_net
   }
-  puts "lane_htree: $count buffers, $trunk on the trunk"
-  return [[$block findInst lane_clock_0] findITerm A]
+}
+
+# register clock pins on a net
+proc net_sinks {net} {
+  return [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+}
+
+# Each column gets a tap in each half of the spine for a clock's own registers, fed from the column's
+# trunk net, and every register takes the tap of its half of the nearest column. A tap stands at the
+# centre of its registers. The few registers outside the spine, beside the clock port, get a tap fed back
+# up the channel from the middle of the spine, which puts them near the others' latency before the
+# balance. The tree builder then builds a tree under each tap. Left to build the whole spine, it stopped
+# branching in the middle (CTS-0032) and reached both ends through single leaf wires of 120 to 140 um,
+# which made them 150 to 200 ps late. With one tap a column it cloned a tap whose registers lay in both
+# halves, and the clone, on a net it was not given, drove 367 registers with no tree.
+proc spine_taps {clock trunk_nets geometry sinks} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set prefix ${clock}_band_clock
+  set count 0
+  set step 200.0
+  set boxes [macro_boxes 5.5]
+  dict with geometry {}
+  set middle_net [lindex $trunk_nets 0]
+  set column_nets [lrange $trunk_nets 1 end]
+
+  set regions {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    if {$y > $north_y || $y < $south_y} {
+      dict lappend regions band [list $sink $x $y]
+      continue
+    }
+    set best 0
+    for {set index 1} {$index < [llength $xs]} {incr index} {
+      if {abs($x - [lindex $xs $index]) < abs($x - [lindex $xs $best])} { set best $index }
+    }
+    dict lappend regions $best[expr {$y > $spine_y ? "n" : "s"}] [list $sink $x $y]
+  }
+
+  set taps {}
+  set counts {}
+  foreach region [lsort [dict keys $regions]] {
+    set members [dict get $regions $region]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    if {$region eq "band"} {
+      set input [repeated_path $middle_net [list [list $middle_x $spine_y] [list $channel_x $spine_y] \
+        [list $channel_x $y] [list $x $y]] $step $boxes]
+    } else {
+      set input [lindex $column_nets [string index $region 0]]
+    }
+    set buffer [odb::dbInst_create $block $master ${clock}_tap_$region]
+    set net [odb::dbNet_create $block ${clock}_tap_${region}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    foreach member $members {
+      set sink [lindex $member 0]
+      $sink disconnect
+      $sink connect $net
+    }
+    lappend taps $net
+    lappend counts "$region [llength $members]"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    assign_ndr -ndr trunk_2w2s -net ${prefix}_${index}_net
+  }
+  puts "spine_taps: $clock, sinks by tap [join $counts {, }]"
+  return $taps
+}
+
+# the register clock pins below a tap, as the iterms that sta::sta_to_db_pin gives
+proc tap_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend nets $out }
+      } else {
+        dict set sinks $iterm 1
+      }
+    }
+  }
+  return $sinks
 }

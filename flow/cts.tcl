@@ -40,21 +40,32 @@ if {$level eq "icterine_soa"} {
 detailed_placement
 
 # clock tree
-# At the top each clock mux and divider gate drives a root buffer beside it and nothing else. The tree
-# builder clones a cell that drives its sinks directly towards them, and leaves the net from the port to
-# the clones unbuffered. Its latency balance is left out there: it took a trunk for a macro and delayed the register
-# tree by 196 buffers, while the trees are balanced in the next stage against the lanes' own latency.
 # At the lane a root buffer beside the clock pin takes the tree, so that the pin's driver sees a short
 # net: with the tree's first buffer placed at its sinks' centre, the driver took 95 ps into 35 fF.
+# At the top each of the three clocks runs in a trunk of its own to the four columns of the spine, where a
+# tap takes the column's registers, and the lane pins hang on the clk_core trunk. The tree builder
+# builds below the taps and the pclk mux alone. Its latency balance is left out there: it took a trunk for
+# a macro and delayed the register tree by 196 buffers, while the trees are balanced in the next stage
+# against the lanes' own latency.
 set tree_options {}
 if {$level eq "soa_lane"} {
   port_buffer clk_core {}
 }
 if {$level eq "icterine_soa"} {
-  root_buffer u_clkrst/u_core_mux/u_mux
-  root_buffer u_clkrst/u_half_gate/u_icg GCLK
-  root_buffer u_clkrst/u_qtr_gate/u_icg GCLK
-  set tree_options -no_insertion_delay
+  set geometry [spine_geometry $lanes]
+  set core_net [mux_net u_clkrst/u_core_mux/u_mux]
+  set core_sinks [net_sinks $core_net]
+  set columns [spine_trunk lane_clock $core_net $geometry]
+  spine_lane_pins $columns $geometry
+  set tap_nets [spine_taps clk_core $columns $geometry $core_sinks]
+  foreach {clock gate} {clk_half u_clkrst/u_half_gate/u_icg clk_qtr u_clkrst/u_qtr_gate/u_icg} {
+    set net [mux_net $gate GCLK]
+    set sinks [net_sinks $net]
+    lappend tap_nets {*}[spine_taps $clock [spine_trunk ${clock}_clock $net $geometry] $geometry $sinks]
+  }
+  lappend tap_nets [mux_net u_clkrst/u_pclk_mux/u_mux]
+  detailed_placement
+  set tree_options [list -no_insertion_delay -clk_nets [lmap net $tap_nets {$net getName}]]
 }
 # -repair_clock_nets buffers any long wire that the tree leaves: one level-3 net of an earlier top tree
 # carried 161 fF with a 974 ps wire to a leaf buffer.
@@ -68,15 +79,6 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
 reattach $dividers
 if {$level eq "icterine_soa"} {
   attach_memory_clocks $memory_clocks
-}
-
-# lane trunk
-# The lane pins stay off the register tree, which would take them for register sinks, and get a tree of
-# their own from the core mux, built here by hand. With a second run of the tree builder for them alone,
-# it stopped (CTS-0065) or found no sinks.
-if {$level eq "icterine_soa"} {
-  reattach $lane_pins
-  lane_htree $lanes [mux_net u_clkrst/u_core_mux/u_mux]
 }
 stage_done cts_tree
 
