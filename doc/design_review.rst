@@ -262,15 +262,17 @@ closes it, or the row of signoff/pending that keeps it open.
        a repeated trunk with a non-default rule.
      - Lane: skew 52.1 ps at SS on the signed-off database, latest
        registers 318.4 ps from the pin against 300 ps (run record *Lane
-       global and detailed routing*). Top: open, lane pins at 304-308 ps
-       against 250 ps (run record *Top clock tree*).
+       global and detailed routing*). Top: open, lane pins at 331-343 ps
+       against 250 ps with the spine-tap trees of f3957d8 (run record *Top
+       clock tree*).
    * - CL6
      - The balance on placement means left the lanes 150 ps ahead and cost
        13,944 hold buffers.
      - Balance on global routes, a group held once within most of a step.
-     - Trial tree of 13cdaa3: four groups within 6 ps of 581 ps. The top's
-       own spread, 264 ps on clk_core with fenced boundary registers
-       (e052c7f), stays open.
+     - Trial tree of 13cdaa3: four groups within 6 ps of 581 ps. With a tap
+       for each half column (f3957d8) the balance settles in 3 rounds at
+       607 ps, clk_half and clk_qtr spread 48 and 42 ps, and clk_core's
+       118 ps stays open.
    * - CL7
      - Setup repair fixed the worst endpoint only, and Vt recovery cut SLVT
        to 1.1%.

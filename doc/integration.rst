@@ -494,7 +494,8 @@ earliest register of a domain.
      - not measured
    * - lane clock pins
      - plan 250 ps, pins within 20 ps
-     - 329 to 332 ps (a), 304.2 to 308.2 ps with fenced boundary registers (e)
+     - 329 to 332 ps (a), 304.2 to 308.2 ps with fenced boundary registers (e),
+       331.3 to 343.1 ps with spine taps (f)
      - not measured
    * - lane clk_core, from the lane pin
      - plan 310 ps, skew 80 ps
@@ -549,6 +550,12 @@ registers, spread 340 um along the spine. With them fenced beside the lane's
 pins (e), the spread remains, because the tree builder stops branching in the
 spine's middle and reaches both ends through long leaf wires, and the
 crossbar's bank registers are spread up to 345 um (runs/top_cts.rst).
+
+(f) Tree stage of commit f3957d8 on the signed-off lane, on global routes
+(runs/top_cts.rst, section Spine taps). Each clock runs in a trunk to a tap
+in each half of each spine column. The top's clk_core registers lie at 560.1
+to 678.4 ps, clk_half at 597.5 to 645.7 ps and clk_qtr at 579.8 to 621.5 ps
+at SS. Hold, routing and the crossing-skew report were not run on it.
 
 Power
 -----
@@ -737,9 +744,9 @@ and each stays open until sign-off of the final databases.
        sign-off's limit, which takes from the port budgets of the pin table
    * - clock insertion and skew
      - top clk_core up to 1,272.5 ps, skew 450.4 ps, skew across the
-       hierarchy 304.1 ps at SS (5695c36). The trial tree of e052c7f, with
-       fenced boundary registers, spreads the top's registers over 264 ps
-       (clk_core) and 142 ps (clk_half).
+       hierarchy 304.1 ps at SS (5695c36). The spine-tap tree of f3957d8
+       spreads the top's registers over 118 ps (clk_core) and 48 ps
+       (clk_half) before hold repair and routing.
      - the clock table is not yet within its budgets (Clock insertion and
        skew)
    * - top slew

@@ -223,3 +223,21 @@ passed every check of the layout and the design again, and failed on two items:
 At a release the mutant bar binds on the lane's own bench, which catches 25 of the 30 drawn mutants
 against 26 needed. The survivors are those of runs/mutants.rst, where six of them are shown to change no
 output that the lane's pins can show. The throughput goal is the open item of the normal run.
+
+The top bench alone was traced on each of these survivors (runs/mutants.rst, section Release figure on
+the top bench), and none of them changes an output of the top.
+
+Rebuild from a clean build folder
+---------------------------------
+
+The lane was built again from commit 6fc3c41 in an empty build folder (``make lane-views THREADS=8``).
+Stage times: synthesis 295 s, floorplan 32 s, grid 28 s, placement 347 s, tree 50 s, balance and repair
+252 s, hold 283 s in four sessions, global route 155 s, detailed route with extraction 2,765 s, and the
+three ECO stages 249 s. The router ended with no violations, and the ECO's report (``eco.timing.rpt``)
+gives the figures of the signed-off database again: setup +13.1 ps (clk_core) and +10.3 ps (clk_half),
+hold +6.8 and +7.6 ps at SS, and the clk_core latency of 264.1 ps mean in ``eco.latency.rpt``.
+
+The top's clock scripts changed in commit f3957d8, and they are inputs of the lane's tree stage too. The
+lane's two tree stages were run again with the scripts of that commit, at the same 8 threads, in a
+separate folder: ``cts_tree.odb`` and ``cts.odb`` came out byte for byte as in this build (sha256
+``cd59af3f...`` and ``02db03ed...``), so the lane that ``make`` now builds is the signed-off one.

@@ -27,6 +27,7 @@ top, 14ed3aa        place           -28.6     -0.04      -63.0                  
 top, 1e379b4        place           +18.7     0          -0.2                            12,399
 lane, 1ce3e0b       signoff         +7.5      0          +4.1        0          0        15,117
 top, e052c7f        place, cts      -37.8     -0.05      -63.0
+top, f3957d8        place, cts      -37.8     -0.05      -63.0
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -56,3 +57,8 @@ the lane's tree-stage views, and its trial tree, judged by its clock figures in 
 507.2 to 770.8 ps on clk_core and 528.5 to 670.8 ps on clk_half at SS on global routes). Its worst
 setup is a lane's scan output over the north lane row and its worst hold a lane's write path into its
 SB bank, neither of them in a fenced module.
+
+The top row of f3957d8 is the same placement built on the signed-off lane's final views, with the
+spine-tap trees of that commit (top_cts.rst, section Spine taps): sinks at 560.1 to 678.4 ps on clk_core,
+597.5 to 645.7 ps on clk_half and 579.8 to 621.5 ps on clk_qtr at SS on global routes, lane pins at
+331.3 to 343.1 ps.

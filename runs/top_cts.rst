@@ -330,3 +330,96 @@ routes, 2,288 s (2,073 s on 3e390b2).
 
 Not run: ``make top-hold`` and ``make top-grt`` on either tree, routing, the per-lane crossing-skew
 report and sign-off.
+
+Spine taps (commit f3957d8)
+---------------------------
+
+The top's trees are now built in two parts. Each of clk_core, clk_half and clk_qtr runs in a trunk of
+its own from its root (the core mux or a divider gate, beside the clock port) down the middle channel to
+the middle of the spine and on to a buffer in each of the four columns, as the lane trunk did before. A
+tap in each half of each column takes the registers of that half of the column, and one more tap takes
+the few registers by the clock port, fed back up the channel from the middle of the spine. The tree
+builder is then run with ``-clk_nets`` on the taps and the pclk mux alone. The balance stage treats each
+tap as a group and the lane pins as one more, and delays the taps to the lanes' latency.
+
+The runs were made on the placement of e052c7f's RTL and floorplan (``place`` 1,194 s at 4 threads,
+setup -37.8 ps at SS as before), with the lane's views from its tree stage and its clk_core latency of
+271.7 ps from ``cts.latency.rpt``, by the two stage commands of ``make top-cts`` at 4 threads. Three
+versions were tried on it:
+
+=========================================== =====================================================
+version                                     result
+=========================================== =====================================================
+one tap a column, at the column             the builder cloned a tap whose registers lay in both
+                                            halves (``clone_1_clk_half_tap_3``) and three more
+                                            towards the registers by the port. The clone's net was
+                                            not in ``-clk_nets``, so 367 registers hung on one
+                                            BUFx16f with no tree. Stopped after the tree stage.
+a tap a half column, at its registers'      no clones. The lane pins came at 319 to 417 ps, and the
+centre, lane pins on the column nets        balance, with the latest group of each round as its
+                                            target, climbed from 663 to 810 ps in 40 rounds and
+                                            stopped (``not balanced after 40 rounds``).
+as above, a buffer beside each lane pin,    balanced in 4 rounds at 615 ps, taps within 604 to
+balance anchored on the undelayed groups    623 ps, 174 delay buffers
+=========================================== =====================================================
+
+The late lane pins of the second version were three of the four columns whose nets the global router
+had put on M2 and M3 (``lane_clock_5_net``: 228 um of guides on M3, 66 um on M2), with 405 ps of slew at
+the pin. The router keeps a clock net on the clock layers only when it reaches no sink, and a lane pin
+counts as one. With a buffer beside each pin, the column nets reach no sink and stay on M4 and above.
+
+On global routes at SS after the balance and repair stage of the third version (``cts_routed.latency.rpt``):
+
+=========  =======  =========  ==========  =========  ==============  ==============
+clock      sinks    min (ps)   mean (ps)   max (ps)   spread (ps)     e052c7f (ps)
+=========  =======  =========  ==========  =========  ==============  ==============
+clk_core   2,040    562.9      613.2       679.7      116.8           263.6
+clk_half   4,178    599.4      615.0       645.8      46.4            142.3
+clk_qtr    2,587    588.4      611.3       627.4      39.0            79.4
+pclk       1,185    238.5      242.5       247.0      8.5             8.7
+=========  =======  =========  ==========  =========  ==============  ==============
+
+The lane pins arrive at 332.2 to 346.1 ps, so with the lane's 271.7 ps the lanes' registers sit at
+about 604 to 618 ps on average. The clk_core spread is still over the 100 ps limit. Its latest sinks are
+``u_boundary2/xbar_rdata`` and the bank registers of ``u_cb4`` (about 679 ps), at the east edge of
+column 2's north tap, and its earliest are ``u_boundary3`` and ``u_boundary7`` read registers (563 to
+569 ps). Slack at SS on global routes, before hold repair:
+
+=========  =========  ==========  ==========  ==============
+clock      check      WNS (ps)    failing     e052c7f (ps)
+=========  =========  ==========  ==========  ==============
+clk_core   setup      -126.5      63          -195.1
+clk_core   hold       -78.0       40
+clk_half   hold       -69.3       1,316       -148.5
+clk_qtr    hold       -61.1       9
+=========  =========  ==========  ==========  ==============
+
+The worst setup path now runs from ``u_crossbar/bank_q[473]`` (bank 4, at the east end of the north
+SRAM row) to ``u_boundary4/xbar_rdata[89]`` (lane 4, at the west end of the south row), about 500 um in
+one clk_core cycle through the 10:1 read multiplexer. That is a path of the crossbar's structure rather
+than of the tree: any bank may serve any lane, and the bank registers stand by the multiplexers. The
+tree stage took 46 s and the balance stage 1,091 s.
+
+On the signed-off lane
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top was then built by ``make top-gds THREADS=8`` on commit f3957d8 in the build that holds the
+routed lane of commit 9a8e3df (runs/lane_route.rst, section Rebuild from a clean build folder), with the
+lane's final views and its latency of 264.1 ps from ``eco.latency.rpt``. Placement (8 threads) gave the
+same -37.8 ps. The tree stage took 46 s and the balance stage 1,022 s, and the balance settled in
+3 rounds at 607.1 ps. On global routes at SS (``cts_routed.latency.rpt``):
+
+=========  =======  =========  ==========  =========  ==============
+clock      sinks    min (ps)   mean (ps)   max (ps)   spread (ps)
+=========  =======  =========  ==========  =========  ==============
+clk_core   2,040    560.1      607.5       678.4      118.3
+clk_half   4,178    597.5      612.3       645.7      48.2
+clk_qtr    2,587    579.8      594.8       621.5      41.7
+pclk       1,185    238.7      242.3       247.3      8.6
+=========  =======  =========  ==========  =========  ==============
+
+The lane pins arrive at 331.3 to 343.1 ps, 81 to 93 ps over their 250 ps, and with the lane's own 247.8
+to 294.7 ps (``eco.latency.rpt``, clk_core at SS on the flow's extraction) the lanes' registers lie at
+about 579 to 638 ps. Before hold repair, setup reads -144.6 ps (clk_core, 10 endpoints, the crossbar
+path above) and hold -76.4 ps (clk_half, 1,642 endpoints), -75.5 ps (clk_core) and -33.5 ps (clk_qtr).
+The tree database is pictured in runs/pictures/icterine_soa_cts.png.
