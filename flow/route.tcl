@@ -10,6 +10,18 @@ design_ready
 # from 296 to 2,112 violations at the 19th iteration, all above the pin band.
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+# A net that repair left with its driver alone keeps the guides of its old route, which no longer reach
+# the driver once it is legalized, and the router stops on it (DRT-0222, four such nets at the top).
+set unloaded 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr unloaded
+  }
+}
+puts "route: guides of $unloaded nets without loads dropped"
+
 detailed_route -output_drc $build_dir/route.drc.rpt -output_maze $build_dir/route.maze.log -verbose 1
 check_antennas -report_file $build_dir/route.antenna.rpt
 
