@@ -241,3 +241,7 @@ The top's clock scripts changed in commit f3957d8, and they are inputs of the la
 lane's two tree stages were run again with the scripts of that commit, at the same 8 threads, in a
 separate folder: ``cts_tree.odb`` and ``cts.odb`` came out byte for byte as in this build (sha256
 ``cd59af3f...`` and ``02db03ed...``), so the lane that ``make`` now builds is the signed-off one.
+
+``signoff run signoff/soa_lane.toml -j 6 --record --out build/signoff/soa_lane`` on this rebuilt lane
+(commit b3b6faf, 2,148 s) ended as before in SIGNOFF OPEN, 26 passed, with the throughput goal open at
+2,628 cycles. Every figure it records equals the one in runs/signoff.csv, which it left unchanged.

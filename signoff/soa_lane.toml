@@ -28,7 +28,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# lockup latches where a chain passes from one clock's branch to another's
 # bits 63:36 of a TBL entry are zero by the register map, so the corrector reads bits 35:0 only
 [[allow]]
 what = "unread_input"
