@@ -28,6 +28,7 @@ top, 1e379b4        place           +18.7     0          -0.2                   
 lane, 1ce3e0b       signoff         +7.5      0          +4.1        0          0        15,117
 top, e052c7f        place, cts      -37.8     -0.05      -63.0
 top, f3957d8        place, cts      -37.8     -0.05      -63.0
+top, f3957d8        grt             -76.3     -0.15      +11.1       0
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -61,4 +62,6 @@ SB bank, neither of them in a fenced module.
 The top row of f3957d8 is the same placement built on the signed-off lane's final views, with the
 spine-tap trees of that commit (top_cts.rst, section Spine taps): sinks at 560.1 to 678.4 ps on clk_core,
 597.5 to 645.7 ps on clk_half and 579.8 to 621.5 ps on clk_qtr at SS on global routes, lane pins at
-331.3 to 343.1 ps.
+331.3 to 343.1 ps. Its grt row is the global route of the same build after hold repair at both
+corners and modes (13,725 hold buffers), with the flow's timing at SS on global routes; its detailed
+route was stopped unfinished (top_cts.rst).

@@ -423,3 +423,14 @@ to 294.7 ps (``eco.latency.rpt``, clk_core at SS on the flow's extraction) the l
 about 579 to 638 ps. Before hold repair, setup reads -144.6 ps (clk_core, 10 endpoints, the crossbar
 path above) and hold -76.4 ps (clk_half, 1,642 endpoints), -75.5 ps (clk_core) and -33.5 ps (clk_qtr).
 The tree database is pictured in runs/pictures/icterine_soa_cts.png.
+
+The same ``make top-gds`` went on from this tree. Hold repair inserted 8,552 buffers in functional mode
+and 5,173 in shift mode at FF (four sessions, 420 s), about as many as the 13,944 of the tree that
+this one replaces, so the hold margin between the lanes and the top's registers is still bought with
+buffers. Global route (660 s) has no overflow, with 26.5% of M2 and 24.8% of M3 used, and reads setup
+-76.3 ps at SS (clk_core, 4 endpoints) with hold met at SS. Its first detailed route stopped at once on
+four nets of the regression engine that repair had left with their driver alone and with stale guides
+(DRT-0222), which the route stage of commit dc13d1d now drops. The detailed route that followed
+reported 57,397 violations after iteration 0 and 18,091 after iteration 1, at about 65 minutes, and was
+stopped there, unfinished, when the session's time ran out. Routing, the ECO and sign-off of this top
+were not run.
