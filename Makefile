@@ -168,7 +168,7 @@ $(1)/grt.stamp: $(1)/hold.odb flow/grt.tcl flow/vt.tcl constraints/$(2).func.sdc
 $(1)/grt.odb: $(1)/grt.stamp
 	$$(call openroad_stage,$(2),grt,grt.tcl,slow)
 
-$(1)/route.stamp: $(1)/grt.odb flow/route.tcl flow/parasitics.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
+$(1)/route.stamp: $(1)/grt.odb $(5) flow/route.tcl flow/parasitics.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
 	$$(stamp)
 $(1)/route.odb: $(1)/route.stamp
 	$$(call openroad_stage,$(2),route,route.tcl,slow)
@@ -189,8 +189,18 @@ $(1)/final.odb: $(1)/final.gds
 endef
 
 $(eval $(call late_stages,$(LANE),soa_lane,))
-$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt))
+$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/grt_hold.odb))
 $(LANE)/eco.latency.rpt: $(LANE)/eco.odb
+
+# Before routing, the top repairs slew at the slow corner on its global routes, hold at the fast corner
+# in each mode, and setup at the slow corner.
+$(TOP)/grt_hold.stamp: $(TOP)/grt.odb flow/grt_hold.tcl constraints/icterine_soa.func.sdc constraints/icterine_soa.shift.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/grt_hold.odb: $(TOP)/grt_hold.stamp
+	$(call openroad_stage,icterine_soa,grt_slew,grt_hold.tcl,slow,func)
+	$(call openroad_stage,icterine_soa,grt_hold_func,grt_hold.tcl,fast,func)
+	$(call openroad_stage,icterine_soa,grt_hold_shift,grt_hold.tcl,fast,shift)
+	$(call openroad_stage,icterine_soa,grt_hold,grt_hold.tcl,slow,func)
 
 .PHONY: lane-cts lane-hold lane-grt lane-route lane-eco lane-gds top-cts top-hold top-grt top-route top-eco top-gds
 lane-cts: $(LANE)/cts.odb
@@ -201,7 +211,7 @@ lane-eco: $(LANE)/eco.odb
 lane-gds: $(LANE)/final.gds
 top-cts: $(TOP)/cts.odb
 top-hold: $(TOP)/hold.odb
-top-grt: $(TOP)/grt.odb
+top-grt: $(TOP)/grt_hold.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-gds: $(TOP)/final.gds

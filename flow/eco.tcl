@@ -107,6 +107,33 @@ if {$::env(MODE) eq "setup"} {
     puts "eco: round $round, [llength $drivers] drivers of slew or load violations, $swapped made faster"
     if {!$swapped} break
   }
+
+  # setup
+  # Each cell of a path under the target at this corner goes one flavour faster a round, at most two
+  # steps (RVT to LVT to SLVT); the twin has the
+  # same footprint and pins, so no wire moves. On the routed top of 350f82f one crossbar path,
+  # u_crossbar/bank_q[78] to u_boundary4/xbar_rdata[78], missed by 11.5 ps at SS through three RVT wire
+  # buffers and an LVT OAI22 that the stage had no move for. The fast pass then slows cells for hold
+  # only where the slack file written below leaves room.
+  set setup_target 3.0
+  set made_faster {}
+  for {set round 0} {$round < 3} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_target]
+    if {![llength $paths]} break
+    set swapped 0
+    foreach path $paths {
+      foreach inst [path_cells $path] {
+        if {[dict exists $made_faster [$inst getName]] && [dict get $made_faster [$inst getName]] >= 2} continue
+        set faster [twin $inst -1]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        dict incr made_faster [$inst getName]
+        incr swapped
+      }
+    }
+    puts "eco: setup round $round, [llength $paths] paths under $setup_target ps, $swapped cells made faster"
+    if {!$swapped} break
+  }
 }
 
 # hold

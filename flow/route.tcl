@@ -2,7 +2,8 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/parasitics.tcl
 
-read_db $build_dir/grt.odb
+# The top routes the database of its hold pass on global routes (grt_hold.tcl).
+read_db $build_dir/[expr {$level eq "icterine_soa" ? "grt_hold" : "grt"}].odb
 design_ready
 
 # detailed route
