@@ -347,4 +347,28 @@ own-checks-bad:
 	! DESIGN=$(TOP)/place.odb $(OPENROAD) scripts/hold_buffers.tcl > $(CHECKS)/bad_hold_buffers.rpt 2>&1
 	@tail -qn 1 $(CHECKS)/bad_flat_timing.rpt $(CHECKS)/bad_clock.rpt $(CHECKS)/bad_floorplan.rpt $(CHECKS)/bad_hold_buffers.rpt
 
+# divider phase on the routed netlists, in a gate-level simulation of the top with its eight lanes
+# The check reads the netlists as the build folder holds them and builds nothing.
+.PHONY: divider-phase divider-phase-bad
+divider-phase:
+	tests/gatesim/divider_phase.sh $(CHECKS)/divider_phase.log $(TOP)/final.v $(LANE)/final.v
+
+# Lane 5 takes a copy of the lane whose restart register reads the div_start pin instead of its own
+# restart stage, so that it restarts one edge early and stays out of phase. The target passes only when
+# every lane 5 line fails, off the top and off the bench, and every other line passes.
+divider-phase-bad:
+	@mkdir -p $(CHECKS)
+	sed -e 's/^module soa_lane (/module soa_lane_early (/' \
+	  -e '/^ [A-Za-z0-9_]* \\u_div\/restart\$$_DFF_P_ /,/;/ s/\.D([^)]*)/.D(div_start)/' \
+	  $(LANE)/final.v > $(CHECKS)/soa_lane_early.v
+	sed 's/^ soa_lane u_lane5 (/ soa_lane_early u_lane5 (/' $(TOP)/final.v > $(CHECKS)/icterine_soa_lane5_early.v
+	@test $$(diff $(LANE)/final.v $(CHECKS)/soa_lane_early.v | grep -c '^>') -eq 2
+	@test $$(diff $(TOP)/final.v $(CHECKS)/icterine_soa_lane5_early.v | grep -c '^>') -eq 1
+	! tests/gatesim/divider_phase.sh $(CHECKS)/divider_phase_bad.log $(CHECKS)/icterine_soa_lane5_early.v \
+	  $(LANE)/final.v $(CHECKS)/soa_lane_early.v
+	@grep -q '^FAIL divider phase: [0-9]* failing lines' $(CHECKS)/divider_phase_bad.log
+	@! grep '^pulse .* u_lane5 ' $(CHECKS)/divider_phase_bad.log | grep -v 'off top [1-9].*off bench [1-9].*FAIL$$'
+	@! grep '^pulse ' $(CHECKS)/divider_phase_bad.log | grep -v ' u_lane5 ' | grep -v ' ok$$'
+	@echo "divider-phase-bad: lane 5 restarting one edge early was caught"
+
 include flow/handoff.mk
