@@ -164,6 +164,29 @@ over the nine dividers follows. The report fails when one of the nine restart
 registers or a register of the distribution is not found, or when a stage has
 no setup or hold path.
 
+The restart is also simulated at gate level (tests/gatesim/README). ``make
+divider-phase`` runs the routed netlists of the top and the lane in Icarus
+Verilog on the kit's cell models, with zero delay apart from 10 ps on every
+flop output, and writes its log to ``build/checks/divider_phase.log``. The
+testbench gives seven pulses on ``div_start``, the first before the resets are
+released and the others 125 to 131 ``clk_core`` edges apart, so that the
+restarts land on every phase of the running dividers. On every ``clk_core``
+edge the ``clk_half`` of each lane must equal the top's ``clk_half_root``. From
+the fourth edge after the one that samples a pulse, all nine must also equal
+the ``clk_half`` of a testbench divider restarted by the same pulse, and the
+top's ``clk_qtr_root`` must be high exactly where that divider's phase returns
+to 0. An unknown value on any of these clocks fails the check.
+
+On the routed top of commit 350f82f and the lane of c32fc25, the check passed
+with 8,046 clock edges checked (commit 23a5b47, 648 s). After each of the three
+pulses that moved ``clk_half``, the nine dividers kept their old phase on the
+four edges of the restart window and took the new phase on the fourth edge
+after the sampling edge. ``make divider-phase-bad`` gives ``u_lane5`` a lane
+whose restart register reads the lane's ``div_start`` pin instead of its first
+restart stage, and the check then failed on every lane 5 line and on no other.
+The simulation has no timing. The timing of the chain is given by the restart
+report.
+
 Running the reports
 -------------------
 
