@@ -34,6 +34,7 @@ switch $stage {
     # keeps a margin.
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
   grt_hold_func {
     unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
