@@ -233,7 +233,9 @@ closes it, or the row of signoff/pending that keeps it open.
        input is registered.
      - Open: the boundary registers are fenced beside their lanes' pins
        (placed top of e052c7f, -37.8 ps with ideal clocks, run record *Top
-       clock tree*), but no top has been routed yet.
+       clock tree*). The routed top of 350f82f misses setup by 11.5 ps at
+       SS on one crossbar path and by no lane path (run record *Top route
+       and sign-off on the signed-off lane*).
    * - CL2
      - The lane view was written with ``test_mode`` high and with derates,
        and the fast view could carry slow delays.
@@ -254,7 +256,12 @@ closes it, or the row of signoff/pending that keeps it open.
        hold ECO.
      - Lane: hold +4.1 ps over every corner and mode in sign-off after a
        post-route ECO by Vt swaps (run record *Lane global and detailed
-       routing*, sections *Post-route ECO* and *Sign-off*). Top: open.
+       routing*, sections *Post-route ECO* and *Sign-off*). Top: open,
+       -17.4 ps at FF at the SRAM write ports that the lanes drive, which
+       were already under zero on global routes. A hold repair at FF on
+       global routes (97240a3) is not routed yet (run record *Top route
+       and sign-off on the signed-off lane*, section *Repair on global
+       routes*).
    * - CL5
      - The lane's divided branch and the top's trunk were far over the
        clock budget.

@@ -405,9 +405,11 @@ chip that restarts its dividers on the edge that launches the pulse (E - 1)
 gets a clk_half 180 degrees from the block's and fails the AXI budgets. The
 dividers have no reset and keep running through ``rst_n`` and through scan
 shift. A second pulse restarts them again, and the chip must repeat its own
-restart under the same rule. The timing of the distribution to the nine
-restart registers is checked by ``make div-start-report`` on sign-off's
-netlists, which has not run on a routed block yet.
+restart under the same rule. A gate-level simulation of the routed netlists
+(``make divider-phase``, doc/crossings.rst) showed all nine dividers taking
+the new phase on edge E + 4 after each of seven pulses. The timing of the
+distribution to the nine restart registers is checked by ``make
+div-start-report`` on sign-off's netlists.
 
 Reset and start sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,7 +747,8 @@ sign-off passes.
        ``u_boundary4/xbar_rdata[78]``). Hold -7.2 ps at SS, -15.2 ps at TT
        and -17.4 ps at FF in ``func``, at the SRAM write ports that the lanes
        drive directly, and -21.7 ps at FF in ``shift`` (sign-off of 350f82f,
-       runs/top_route.rst)
+       runs/top_route.rst). The repair on global routes of 97240a3 has not
+       been routed to the end yet.
      - the block does not yet meet 1.125 GHz at SS, and its hold misses are
        inside the block
    * - top clocks

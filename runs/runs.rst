@@ -33,6 +33,7 @@ top, 570bf99        grt             +21.4     0          -17.0       0
 top, 9db7d4f        grt             +23.3     0          -14.3       0
 top, 7dde330        cts (trial)
 top, 350f82f        signoff         -11.5     -0.01      -21.7       0          0 (0)    15,479
+top, 97240a3        grt_hold        +23.3     0          +19.0
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -79,4 +80,6 @@ judged by its lane pin arrivals alone (top_cts.rst).
 
 The top row of 350f82f is the full sign-off run on the route of the 9db7d4f trees with that commit's
 detailed route (top_route.rst). Its hold is the worst over modes and corners (shift mode at FF), and its
-area is the top's own cell area.
+area is the top's own cell area. The top row of 97240a3 is the same grt database after the repair on global routes
+of that commit (top_route.rst, section Repair on global routes), with the flow's timing at SS on global
+routes; its detailed route had not finished when the row was written.

@@ -115,6 +115,40 @@ Not run
 ``signoff run --release`` was not run on this database. ``make signoff`` from a clean checkout was not
 run on this commit.
 
+Repair on global routes
+-----------------------
+
+The hold misses above were already on the global routes of this build. At FF,
+``u_sb6/u_ram/wd_in[151]`` had +33.6 ps of hold slack on the placement estimate of the hold stage,
+-19.7 ps on the global routes of the grt stage and -17.4 ps at sign-off, and the global routes put 143
+endpoints under zero. The scan enable of ``u_clkrst/rst_half`` had 779 ps of slew on the global routes
+at SS. The repair had skipped it, because ``scan_en`` is held constant in both modes, and a trial repair
+with the case lifted left 3 of 48 pins over the limit.
+
+Commit 97240a3 adds ``flow/grt_hold.tcl`` between the grt stage and the route for the top. It repairs slew
+at SS with ``scan_en`` and ``test_mode`` lifted from their case, then hold at FF in each mode at a 10 ps
+margin, then setup at SS without taking out any buffer. The same commit lets the post-route ECO make the
+cells of a failing setup path faster by Vt swaps. On the grt database of this build, with 12 threads:
+
+================  ======  ===========================================================  =======
+pass              corner  result                                                       time
+================  ======  ===========================================================  =======
+grt_slew          SS      624 pins over 90% of the slew limit, 396 cells resized,      176 s
+                          429 buffers on 229 nets
+grt_hold_func     FF      465 endpoints under the margin, 461 hold cells, worst hold   139 s
+                          +3.8 ps (clk_half)
+grt_hold_shift    FF      228 endpoints, 376 buffers, worst hold +10.0 ps              124 s
+grt_hold          SS      no setup violation at a 10 ps margin, worst setup +23.3 ps,  94 s
+                          worst hold +19.0 ps
+================  ======  ===========================================================  =======
+
+The slew pass of that build kept the case lifted through its incremental global route and its timing
+report. Commit 959be98 puts the case back after the repair. The detailed route of this database started
+at 16:34 with 12 threads. It is much slower than the route above: after 14 iterations it stood at 513
+violations, where the route above had 114, and its late iterations took 10 to 14 minutes each with two
+to three threads busy. It had not finished when this record was written, so neither the ECO, the GDS nor
+a sign-off run exists for it.
+
 Project checks
 --------------
 
