@@ -113,7 +113,11 @@ Not run
 -------
 
 ``signoff run --release`` was not run on this database. ``make signoff`` from a clean checkout was not
-run on this commit.
+run on this commit. ``make crossing-report`` and ``make div-start-report`` were run by hand at SS on
+this database's sign-off outputs, one corner a session. The crossing report ran for more than five
+hours on one 13 GB session without finishing, and the restart report was stopped once to keep memory
+for the route and started again. Neither had finished when this record was written, and neither ran at
+FF.
 
 Repair on global routes
 -----------------------
@@ -144,10 +148,20 @@ grt_hold          SS      no setup violation at a 10 ps margin, worst setup +23.
 
 The slew pass of that build kept the case lifted through its incremental global route and its timing
 report. Commit 959be98 puts the case back after the repair. The detailed route of this database started
-at 16:34 with 12 threads. It is much slower than the route above: after 14 iterations it stood at 513
-violations, where the route above had 114, and its late iterations took 10 to 14 minutes each with two
-to three threads busy. It had not finished when this record was written, so neither the ECO, the GDS nor
-a sign-off run exists for it.
+at 16:34 with 12 threads and converges more slowly than the route above:
+
+=================  ======================================================================
+iterations         violations
+=================  ======================================================================
+0 to 5             63,069, 20,443, 18,865, 6,399, 4,062, 3,148
+6 to 20            2,537, 2,185, 1,978, 1,539, 1,205, 1,004, 603, 513, 318, 277, 200, 727,
+                   349, 243, 171
+=================  ======================================================================
+
+Its late iterations took 10 to 14 minutes each with two to three threads busy. The marker map has not
+been read, so whether the violations sit at the new cells beside the SRAM pins is not known. The route
+had not finished when this record was written, and neither the ECO, the GDS nor a sign-off run exists
+for it. The flow's figures of the top therefore remain those of 350f82f above.
 
 Project checks
 --------------
