@@ -122,11 +122,19 @@ session. It reads the top's netlist and links the eight lanes from the lane's
 netlist, reads the top's SPEF and the lane's SPEF once for each lane, and reads
 the flat constraints with propagated clocks, in functional mode. Every net
 with a load must have parasitics. Each pair of family clocks is a path group,
-and the worst setup and the worst hold path to each endpoint is taken in each
-group. A ``clk_core`` path is searched from the registers of one level at a
-time, because ``clk_core`` is the only clock of the family with registers at
-both levels, so that an endpoint reached from the top and from a lane counts in
-both classes.
+and one search over all groups takes the worst setup and the worst hold path
+to each endpoint in each group. ``clk_core`` is the only clock of the family
+with registers at both levels, so an endpoint of a ``clk_core`` path may be
+reached from the top and from a lane, and its worst path shows only one of
+them. For each such endpoint the report lists the ``clk_core`` registers in
+its fan-in, and where they lie at more than one level it enumerates the 200
+worst paths into the endpoint and takes the worst from each level, so that the
+endpoint counts in the class of each level. On the routed top of 350f82f, 3,737
+endpoints have a ``clk_core`` path and none of them is reached from two levels,
+so this branch has not run on the design. An earlier version searched from the
+registers of one level at a time; a search that names its start registers
+makes the timer search the whole flat design again, and that version did not
+end in more than six hours at SS.
 
 For each class the report gives the number of endpoints with a setup check and
 with a hold check, the worst setup and hold slack, and for the worst setup
@@ -139,7 +147,15 @@ constraints are recorded while they are read (``set_false_path``,
 come from the timer's own path report, and a line of that report that the
 script does not know stops the run.
 
+Over every path of the four classes between a lane's ``clk_half_laneN`` and
+the top's ``clk_half``, the report takes the difference between the latest
+rising clock arrivals at the path's two registers (or the SRAM that a lane's
+``sb_*`` pins write), as ``scripts/clock_report.tcl`` takes them. The largest
+difference is the lane's crossing-register skew, with a budget of 100 ps
+(*Icterine-SOA specification*, section Clock insertion and skew).
+
 The report fails on a class without paths, on a path in an ``across`` class,
+on a crossing-register skew over 100 ps,
 on a missing or empty netlist or SPEF, on a loaded net without parasitics and
 on a report line it cannot read. Slack is printed but not judged, because ``scripts/flat_timing.tcl`` judges
 every path between family clocks.
@@ -156,7 +172,9 @@ registers therefore take the pulse on the same ``clk_core`` edge, four edges
 after the port register.
 
 ``scripts/div_start_report.tcl`` reads the flat design as the crossing report
-does. It times each stage of the nine chains on ``clk_core`` and gives, for
+does. It times each stage of the nine chains on ``clk_core``: of the 50
+worst setup and hold paths into the stage's register, the worst that starts at
+the stage before stands for the stage. It gives, for
 every divider, the worst setup and hold slack along its chain, the clock
 arrival at its restart register and the data arrival at that register's
 input, both counted from the launching ``clk_core`` edge. The spread of each
@@ -202,7 +220,9 @@ which checks the classes and the restart chains but gives no figure that
 counts.
 
 ``make crossing-report-bad`` checks that both reports fail on a bad input,
-each for its own reason. The crossing report is given an empty SPEF, and a
+each for its own reason. The crossing report is given an empty SPEF, a
 synthesized lane whose ``clk_half`` no longer reaches its registers, so that
-32 classes have no paths. The restart report is given a synthesized lane
+32 classes have no paths, and on synthesized netlists a clock latency of
+150 ps on ``clk_half_lane3`` alone (``tests/cases/crossing_skew_bad.sdc``),
+which must fail on lane 3's crossing-register skew. The restart report is given a synthesized lane
 without its restart register.

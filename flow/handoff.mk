@@ -23,9 +23,9 @@ crossing-report:
 div-start-report:
 	$(call flat_report,div_start_report)
 
-# Each report must fail on a bad input, for its own reason: the crossing report on an empty SPEF and on a
-# lane whose clk_half no longer reaches its registers, the restart report on a lane without its restart
-# register. The bad lanes are edited from the synthesized netlist.
+# Each report must fail on a bad input, for its own reason: the crossing report on an empty SPEF, on a
+# lane whose clk_half no longer reaches its registers and on a lane 3 clk_half 150 ps late, the restart
+# report on a lane without its restart register. The bad lanes are edited from the synthesized netlist.
 crossing-report-bad:
 	@mkdir -p $(CHECKS)
 	sed '/ u_div (/,/);/ s/\.clk_half(clk_half)/.clk_half()/' $(LANE)/synth.v > $(CHECKS)/lane_without_half.v
@@ -36,10 +36,14 @@ crossing-report-bad:
 	! CORNER=slow DEVELOPMENT=1 TOP_NETLIST=$(TOP)/synth.v LANE_NETLIST=$(CHECKS)/lane_without_half.v \
 	  $(STA) scripts/crossing_report.tcl > $(CHECKS)/bad_crossing_report.rpt 2>&1
 	grep -q '^FAIL crossing_report slow: no paths in ' $(CHECKS)/bad_crossing_report.rpt
+	! CORNER=slow DEVELOPMENT=1 TOP_NETLIST=$(TOP)/synth.v LANE_NETLIST=$(LANE)/synth.v \
+	  EXTRA_SDC=tests/cases/crossing_skew_bad.sdc $(STA) scripts/crossing_report.tcl > $(CHECKS)/bad_crossing_skew.rpt 2>&1
+	grep -q '^FAIL crossing_report slow: crossing-register skew over 100 ps in lane3$$' $(CHECKS)/bad_crossing_skew.rpt
 	! CORNER=slow DEVELOPMENT=1 TOP_NETLIST=$(TOP)/synth.v LANE_NETLIST=$(CHECKS)/lane_without_restart.v \
 	  $(STA) scripts/div_start_report.tcl > $(CHECKS)/bad_div_start_report.rpt 2>&1
 	grep -q '^FAIL div_start_report slow: no restart register ' $(CHECKS)/bad_div_start_report.rpt
-	@tail -qn 1 $(CHECKS)/bad_crossing_spef.rpt $(CHECKS)/bad_crossing_report.rpt $(CHECKS)/bad_div_start_report.rpt
+	@tail -qn 1 $(CHECKS)/bad_crossing_spef.rpt $(CHECKS)/bad_crossing_report.rpt $(CHECKS)/bad_crossing_skew.rpt \
+	  $(CHECKS)/bad_div_start_report.rpt
 
 # hand-off views
 # Each level is handed over from its final database. HANDOFF_STAGE names an earlier one for a trial,

@@ -1,6 +1,7 @@
 # usage: CORNER=slow TOP_NETLIST=top/layout/final.v LANE_NETLIST=lane/layout/final.v
 #   TOP_SPEF=top/parasitics/SS.spef LANE_SPEF=lane/parasitics/SS.spef sta -no_splash -exit scripts/crossing_report.tcl
 # DEVELOPMENT=1 allows a run without SPEF and with ideal clocks, on netlists written before the clock tree.
+# EXTRA_SDC names constraints read after the flat ones, for a bad input alone.
 set corner $::env(CORNER)
 set development [expr {[info exists ::env(DEVELOPMENT)] && $::env(DEVELOPMENT)}]
 sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
@@ -74,6 +75,11 @@ try {
     rename ::sdc_$command $command
   }
   if {!$development} { set_propagated_clock [all_clocks] }
+  # EXTRA_SDC adds constraints for a bad-input run only.
+  if {[info exists ::env(EXTRA_SDC)]} {
+    puts "crossing_report: extra constraints $::env(EXTRA_SDC), a bad-input run"
+    read_sdc $::env(EXTRA_SDC)
+  }
 
   # classes
   # A class is a pair of family clocks with the level of each end. Every path between two clocks of the
@@ -123,12 +129,39 @@ try {
     }
   }
 
+  # the level of a register and the clocks at its clock pins
+  proc register_clocks {object} {
+    set cell [expr {[sta::object_type $object] eq "Pin" ? [get_cells -of_objects $object] : $object}]
+    set clocks {}
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[sta::is_clock $pin]} {
+        foreach clock [get_property $pin clocks] { lappend clocks [get_name $clock] }
+      }
+    }
+    return [list [level [get_full_name $cell]] $clocks]
+  }
+
+  # latest rising arrival at the clock pin of the register or SRAM that holds pin, as the clock report
+  # takes it, so that the skew between two crossing registers is the difference of their arrivals
+  set arrivals {}
+  proc clock_arrival {pin} {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[dict exists $::arrivals $name]} { return [dict get $::arrivals $name] }
+    set clock_pins [lmap input [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[sta::is_clock $input]} { set input } else continue
+    }]
+    if {[llength $clock_pins] != 1} { error "$::check: $name has [llength $clock_pins] clock pins" }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[lindex $clock_pins 0] vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} { error "$::check: no clock arrival at [get_full_name [lindex $clock_pins 0]]" }
+    dict set ::arrivals $name [sta::time_sta_ui [$path arrival]]
+    return [dict get $::arrivals $name]
+  }
+  set skews {}
+
   # paths
-  # The worst path to each endpoint is taken in each group. A launching clock other than clk_core lives at
-  # one level, so its groups are searched whole. clk_core launches at every level, so its paths are
-  # searched from the registers of one level at a time, which keeps an endpoint reached from two levels in
-  # both classes. A search frees the paths of the one before, so the worst path of each class is
-  # reported before the next search.
+  # The worst path to each endpoint is taken in each group. A search frees the paths of the one before,
+  # so the worst path of each class is reported before the next search.
   sta::set_report_path_format full
   sta::set_report_path_digits 1
   set found {}
@@ -156,6 +189,10 @@ try {
       }
       set class [dict get $class_of $key]
       set side [dict get {max setup min hold} [$path min_max]]
+      if {[string match half_half_* $class]} {
+        set skew [expr {abs([clock_arrival [get_property $path startpoint]] - [clock_arrival [get_property $path endpoint]])}]
+        if {![dict exists $::skews $class] || $skew > [dict get $::skews $class]} { dict set ::skews $class $skew }
+      }
       set slack [get_property $path slack]
       dict set found $class $side ends $end 1
       if {![dict exists $worst $class,$side] || $slack < [lindex [dict get $worst $class,$side] 0]} {
@@ -173,25 +210,70 @@ try {
     }
   }
 
+  # One search over every group gives the worst path to each endpoint. A search that names its start
+  # registers (-from) makes the timer search the flat design again for each call; on the routed top the
+  # sixth of nine such searches, one for each level's clk_core registers, had not ended after five
+  # minutes, and the report never ended in more than six hours. The search here names clocks alone.
   set groups {}
-  foreach launch [lrange $family 1 end] {
+  foreach launch $family {
     foreach capture $family {
       if {$launch ne $capture} { lappend groups ${launch}_to_$capture }
     }
   }
-  take_paths [find_timing_paths -path_group $groups -path_delay min_max -group_path_count 100000000 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_group $groups -path_delay min_max -group_path_count 100000000 -endpoint_path_count 1]
 
-  set core_clock_pins {}
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    dict lappend core_clock_pins [level [get_full_name $pin]] $pin
+  # clk_core launches at every level, so an endpoint that clk_core registers of two levels reach has a
+  # path from each. The worst path shows one level. For each endpoint of a clk_core path, the registers
+  # in its fan-in give the levels that reach it, and for an endpoint reached from more than one level,
+  # the worst paths into it are enumerated until each level has its worst path, so that the endpoint
+  # counts in the class of each level.
+  set seen {}
+  set core_ends {}
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    set side [dict get {max setup min hold} [$path min_max]]
+    set launch [get_name [get_property $path startpoint_clock]]
+    dict set seen "[get_full_name $end] $side [level [get_full_name [get_property $path startpoint]]] $launch" 1
+    if {$launch eq "clk_core"} { dict set core_ends [get_full_name $end] $end }
   }
-  foreach start [lsort [dict keys $core_clock_pins]] {
-    set captures [expr {$start eq "top" ? [lrange $family 1 end] : [list clk_half clk_qtr clk_half_$start]}]
-    set paths [find_timing_paths -from [dict get $core_clock_pins $start] -to [get_clocks $captures] \
-                 -path_group [lmap capture $captures {string cat clk_core_to_ $capture}] \
-                 -path_delay min_max -group_path_count 100000000 -endpoint_path_count 1]
-    take_paths $paths
+  take_paths $paths
+  set enumerate_depth 200
+  set shared 0
+  dict for {name end} $core_ends {
+    set levels {}
+    foreach start [get_fanin -to $end -startpoints_only -flat] {
+      if {[sta::object_type $start] ne "Pin"} continue
+      lassign [register_clocks [get_cells -of_objects $start]] start_level start_clocks
+      if {"clk_core" in $start_clocks} { dict set levels $start_level 1 }
+    }
+    if {[dict size $levels] < 2} continue
+    incr shared
+    set best {}
+    set extra {}
+    foreach path [find_timing_paths -to $end -path_delay min_max -group_path_count $enumerate_depth \
+                    -endpoint_path_count $enumerate_depth] {
+      if {[get_name [get_property $path startpoint_clock]] ne "clk_core"} continue
+      set side [dict get {max setup min hold} [$path min_max]]
+      set start_level [level [get_full_name [get_property $path startpoint]]]
+      if {[dict exists $seen "$name $side $start_level clk_core"]} continue
+      set slack [get_property $path slack]
+      if {![dict exists $best "$side $start_level"] || $slack < [lindex [dict get $best "$side $start_level"] 0]} {
+        dict set best "$side $start_level" [list $slack $path]
+      }
+    }
+    foreach start_level [dict keys $levels] {
+      foreach side {setup hold} {
+        if {[dict exists $seen "$name $side $start_level clk_core"]} continue
+        if {![dict exists $best "$side $start_level"]} {
+          fail "$name: clk_core registers of $start_level reach it, and none of its $enumerate_depth worst $side paths starts there"
+        }
+        lappend extra [lindex [dict get $best "$side $start_level"] 1]
+      }
+    }
+    take_paths $extra
+    set extra {}
   }
+  puts "crossing_report: [dict size $core_ends] endpoints of clk_core paths, $shared of them reached from two levels or more"
 
   # worst path of each class
   # Every line of the report must be known, so that a launch or capture edge is never misread.
@@ -232,16 +314,6 @@ try {
   # An exception acts on a class unless its -from or -to side names other clocks or registers. Ports are
   # never the end of a class. A -through list is not followed, so such an exception is listed whenever
   # its ends allow it.
-  proc register_clocks {object} {
-    set cell [expr {[sta::object_type $object] eq "Pin" ? [get_cells -of_objects $object] : $object}]
-    set clocks {}
-    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-      if {[sta::is_clock $pin]} {
-        foreach clock [get_property $pin clocks] { lappend clocks [get_name $clock] }
-      }
-    }
-    return [list [level [get_full_name $cell]] $clocks]
-  }
   proc side_allows {objects clock level} {
     if {![llength $objects]} { return 1 }
     foreach object $objects {
@@ -349,6 +421,27 @@ try {
     }
   }
 
+  # crossing-register skew of each lane
+  # Over every path of the four classes between a lane's clk_half and the top's, the largest difference
+  # between the latest clock arrivals at its two registers (the top's register, the lane's register or
+  # the SRAM that the lane writes). Budget 100 ps (Icterine-SOA specification, section Clock insertion
+  # and skew).
+  puts "\nCrossing-register skew between the top's clk_half and each lane's (ps, over every path of the class)"
+  puts [format "%-8s %12s %12s" lane "lane to top" "top to lane"]
+  set skewed {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    # a class without paths has no skew, and fails the report below
+    set row [lmap class [list half_half_lane${lane}_top half_half_top_lane$lane] {
+      expr {[dict exists $skews $class] ? [format %.1f [dict get $skews $class]] : "-"}
+    }]
+    puts [format "%-8s %12s %12s" lane$lane {*}$row]
+    set values [lsearch -all -inline -not -exact $row -]
+    if {![llength $values]} continue
+    set worst [tcl::mathfunc::max {*}$values]
+    puts [format "FIGURE crossing_${corner}_lane${lane}_register_skew_ps %.1f" $worst]
+    if {$worst > 100} { lappend skewed lane$lane }
+  }
+
   if {[dict size $other]} {
     puts "\nPaths between family clocks outside every class, one for each check and endpoint"
     puts "(launch clock, level, capture clock and level, or the reason the path is left out)"
@@ -367,6 +460,7 @@ try {
   if {[llength $worst_setup]} { puts "FIGURE crossing_${corner}_setup_ps [tcl::mathfunc::min {*}$worst_setup]" }
   if {[llength $worst_hold]} { puts "FIGURE crossing_${corner}_hold_ps [tcl::mathfunc::min {*}$worst_hold]" }
   if {[llength $failures]} { fail "no paths in [join $failures {, }]" }
+  if {[llength $skewed]} { fail "crossing-register skew over 100 ps in [join $skewed {, }]" }
   if {[llength $crossed]} { fail "paths between a lane and the top outside the boundary registers, in [join $crossed {, }]" }
 } on error {message} {
   fail [regsub "^$check: " $message ""]

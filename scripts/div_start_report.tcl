@@ -64,20 +64,30 @@ try {
 
   # stages
   set stages {}
+  set search_depth 50
   dict for {divider chain} $chains {
     foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
       if {[dict exists $stages "$from $to"]} continue
-      set paths [find_timing_paths -from [dict get $cells $from] -to [dict get $cells $to] -path_delay min_max \
-                   -group_path_count 1 -endpoint_path_count 1]
+      # The search names only the capturing register. A -from register would make the timer search the
+      # whole flat design again for each stage, which took hours, while the paths into one register are
+      # enumerated on the timing it already has. The worst paths into the register are taken, and the
+      # worst of those that start at the stage before it stands for the stage.
+      set paths [find_timing_paths -to [dict get $cells $to] -path_delay min_max \
+                   -group_path_count $search_depth -endpoint_path_count $search_depth]
       set stage {}
       foreach path $paths {
+        set start [get_property $path startpoint]
+        if {[sta::object_type $start] ne "Pin"
+            || [get_full_name [get_cells -of_objects $start]] ne [get_full_name [dict get $cells $from]]} continue
         set side [dict get {max setup min hold} [$path min_max]]
-        dict set stage $side [get_property $path slack]
+        set slack [get_property $path slack]
+        if {[dict exists $stage $side] && [dict get $stage $side] <= $slack} continue
+        dict set stage $side $slack
         dict set stage ${side}_arrival [sta::time_sta_ui [$path data_arrival_time]]
         dict set stage ${side}_clock [sta::time_sta_ui [$path target_clk_delay]]
       }
       foreach side {setup hold} {
-        if {![dict exists $stage $side]} { fail "no $side path from $from to $to" }
+        if {![dict exists $stage $side]} { fail "no $side path from $from to $to among the $search_depth worst into it" }
       }
       dict set stages "$from $to" $stage
     }
