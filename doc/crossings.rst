@@ -212,9 +212,9 @@ Both reports run on sign-off's netlists and parasitics of the two levels
 (``build/signoff/<level>/layout/final.v`` and
 ``build/signoff/<level>/parasitics/SS.spef`` or ``FF.spef``), at the slow
 and the fast corner, with ``make crossing-report`` and ``make
-div-start-report``. Their output goes to ``build/checks``. The figures for
-this document will be taken from those runs on the signed-off layout of both
-levels, and each will name its commit and command. On synthesized netlists,
+div-start-report``. Their output goes to ``build/checks``, and ``make
+crossing-excerpts`` copies each report without its path details into
+``runs/crossings``. On synthesized netlists,
 with ``DEVELOPMENT=1``, the reports run with ideal clocks and no parasitics,
 which checks the classes and the restart chains but gives no figure that
 counts.
@@ -226,3 +226,186 @@ synthesized lane whose ``clk_half`` no longer reaches its registers, so that
 150 ps on ``clk_half_lane3`` alone (``tests/cases/crossing_skew_bad.sdc``),
 which must fail on lane 3's crossing-register skew. The restart report is given a synthesized lane
 without its restart register.
+
+Results on the routed top of 350f82f
+------------------------------------
+
+Both reports ran at commit 22d249d on sign-off's netlists and SPEF of the
+routed top of commit 350f82f and the lane of c32fc25, the databases of the
+hand-off views. Neither level is signed off. The excerpts are in
+``runs/crossings``. The crossing report took about 12 minutes and 13 GB a
+corner, the restart report about 12 minutes.
+
+Classes
+~~~~~~~
+
+Every class that must have paths has them, and the four ``across`` classes
+are empty at both corners. Each class has as many endpoints with a hold check
+as with a setup check. No exception of the constraints acts on any class: the
+eight exceptions (E1 to E8 in the report) cut or bound only ``rst_n``,
+``presetn`` and the ``pclk`` crossings. Outside every class are 1,022 paths into
+scan inputs and 2 paths from ports. Slack in ps, worst setup and worst hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - class
+     - endpoints
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``core_half_top``
+     - 53
+     - +73.3
+     - +261.6
+     - +278.3
+     - +187.5
+   * - ``half_core_top``
+     - 115
+     - +213.9
+     - +40.9
+     - +418.8
+     - +4.0
+   * - ``core_qtr_top``
+     - 1
+     - +393.5
+     - +135.9
+     - +579.7
+     - +59.1
+   * - ``qtr_core_top``
+     - 160
+     - +247.9
+     - +97.7
+     - +571.5
+     - +30.9
+   * - ``half_qtr_top``
+     - 472
+     - +776.7
+     - +98.7
+     - +1,140.5
+     - +45.4
+   * - ``qtr_half_top``
+     - 632
+     - +459.1
+     - +73.8
+     - +1,068.1
+     - +31.5
+   * - ``core_half_laneN``, each lane
+     - 429
+     - +290.5 to +290.8
+     - +29.9 to +30.0
+     - +522.4 to +522.7
+     - +7.4 to +7.6
+   * - ``half_core_laneN``, each lane
+     - 574
+     - +126.7 to +126.8
+     - +34.4 to +34.7
+     - +494.5 to +494.7
+     - +14.3 to +14.6
+   * - ``half_half_laneN_top``, each lane
+     - 558
+     - +914.5 to +1,322.0
+     - -17.2 (lane 6), -3.1 (lane 4), +22.5 to +101.3 (others)
+     - +1,298.8 to +1,431.2
+     - -20.3 (lane 6), -18.5 (lane 4), -12.0 (lane 5), +1.8 to +43.8 (others)
+   * - ``half_half_top_laneN``, each lane
+     - 303
+     - +1,045.9 to +1,109.5
+     - +142.7 to +222.5
+     - +1,223.2 to +1,291.3
+     - +37.2 to +76.5
+
+The hold misses are all in the ``half_half_laneN_top`` classes, at the SRAM
+write ports of ``u_sb4`` to ``u_sb6``, which the lanes' ``sb_wdata`` registers
+drive with no top cell between them. The worst, at SS, runs from
+``u_lane6/u_sb_port/sb_wdata[151]`` to ``u_sb6/u_ram/wd_in[151]``: the data
+arrives at 706.2 ps, the SRAM clock at 674.1 ps, and the SRAM's hold time is
+50 ps. These are the functional hold misses of the top's sign-off run.
+
+The launch and capture edges of the worst paths are those of the table in Edge
+relations, at both corners. At SS, for example, the worst ``core_half_top``
+setup path launches at the core edge 888.9 ps with its clock at the register
+at 1,561.7 ps, and is captured at the ``clk_half`` edge 1,777.8 ps with its
+clock at 2,347.5 ps. Each class's edges and arrivals are in the excerpts.
+
+Crossing-register skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+The largest difference between the latest clock arrivals at the two ends of a
+path between each lane's ``clk_half_laneN`` and the top's ``clk_half``, over
+every path of the two classes of the lane, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - corner
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - lane 4
+     - lane 5
+     - lane 6
+     - lane 7
+   * - SS
+     - 62.6
+     - 34.2
+     - 33.7
+     - 41.3
+     - 44.2
+     - 37.0
+     - 18.8
+     - 42.8
+   * - FF
+     - 31.0
+     - 18.6
+     - 23.1
+     - 16.8
+     - 14.1
+     - 21.9
+     - 28.2
+     - 29.4
+
+All are within the 100 ps budget. The hold check of the worst path above
+compares the launching register's clock on its early arrival (567.0 ps) with
+the SRAM's on its late arrival (674.1 ps, less 8.7 ps of common-path
+pessimism). Lane 6's largest skew between latest arrivals is 18.8 ps, so most
+of the 107.1 ps between the two arrivals of that check comes from the early
+and late derates and slews of the two branches, not from skew. The SRAM's hold
+time of 50 ps then exceeds what the lane register's clock to output and its
+output buffer give.
+
+Divider restart timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - SS
+     - FF
+   * - worst setup along the nine chains
+     - -1.7 ps (``lane_div_start`` to ``u_lane4/u_div/start_q``)
+     - +269.7 ps (the same stage)
+   * - worst hold along the nine chains
+     - +35.4 ps (``lane_div_start`` to ``restart_stage``)
+     - +17.5 ps (the same stage)
+   * - clock arrival at the nine restart registers
+     - 514.7 to 589.8 ps, spread 75.2 ps
+     - 360.6 to 401.9 ps, spread 41.2 ps
+   * - data arrival at the nine restart registers
+     - spread 70.6 ps
+     - spread 48.4 ps
+
+The stage from the top's distribution register to each lane's first restart
+stage crosses the spine to the lane, and to lane 4 it misses setup at SS by
+1.7 ps. The restart then happens one core period late in lane 4 at SS, which
+the gate-level check, having no timing, cannot show. The path is timed by the
+flat timing check, which fails on it. Every other stage meets setup and hold
+at both corners, and the restart registers' clocks lie within 75.2 ps of each
+other, inside the skew budget of 100 ps.
+

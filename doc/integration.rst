@@ -408,8 +408,13 @@ shift. A second pulse restarts them again, and the chip must repeat its own
 restart under the same rule. A gate-level simulation of the routed netlists
 (``make divider-phase``, doc/crossings.rst) showed all nine dividers taking
 the new phase on edge E + 4 after each of seven pulses. The timing of the
-distribution to the nine restart registers is checked by ``make
-div-start-report`` on sign-off's netlists.
+distribution to the nine restart registers is reported by ``make
+div-start-report`` on sign-off's netlists and parasitics (doc/crossings.rst,
+section Divider restart timing). On the routed top of 350f82f every stage
+meets setup and hold at FF, and at SS every stage but one: the stage from
+``u_clkrst/lane_div_start`` to ``u_lane4/u_div/start_q`` misses setup by
+1.7 ps. The clock arrivals at the nine restart registers lie within 75.2 ps of
+each other at SS and 41.2 ps at FF.
 
 Reset and start sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,15 +465,18 @@ low is neither timed nor verified and must not be used.
 Clock insertion and skew
 ------------------------
 
-The clock table of the hand-off is to be measured on the final databases of
-both levels, at SS and FF, with ``scripts/clock_report.tcl`` and
-``scripts/flat_timing.tcl`` on sign-off's parasitics. It has not been
-measured, because no final database exists. The table below gives the
-budgets of *Icterine-SOA specification*, section Clock insertion and skew,
-and the latest figures measured so far. Those figures come from different
-builds and stages, and none of them is a hand-off figure. Insertion counts
-from the ``clk_core`` port, and skew is the spread between the latest and the
-earliest register of a domain.
+The clock table is measured on the databases of the hand-off views, the
+routed top of commit 350f82f and the lane of commit c32fc25, with sign-off's
+SPEF of each corner. Neither database is signed off. Insertion counts from the
+``clk_core`` port and is the latest rising arrival at each register's clock
+pin, with the constraints' late derate. Skew is the spread between the latest
+and the earliest register of a domain. The sources are
+``scripts/clock_report.tcl`` (``make clock-report``, run on these databases at
+commit 42710cf, runs/top_route.rst, section Project checks),
+``scripts/crossing_report.tcl`` (``make crossing-report`` at commit 22d249d,
+doc/crossings.rst) and ``scripts/flat_timing.tcl`` (SS at commit 42710cf, FF
+at commit 22d249d). The budgets are those of *Icterine-SOA specification*,
+section Clock insertion and skew.
 
 .. list-table::
    :header-rows: 1
@@ -476,96 +484,70 @@ earliest register of a domain.
 
    * - domain
      - budget
-     - latest at SS
-     - latest at FF
+     - SS
+     - FF
    * - top clk_core registers
-     - insertion 595 ps, plan 560 ps
-     - 487.7 to 711.7 ps, mean 584.0, skew 224.0 ps (a)
-     - not measured
+     - insertion 595 ps, skew 100 ps
+     - 596.9 to 691.1 ps, mean 653.3, skew 94.2 ps (over budget)
+     - 411.9 to 478.7 ps, mean 439.9, skew 66.9 ps
    * - top clk_half registers
-     - insertion 714 ps, plan 560 ps
-     - 512.8 to 713.4 ps, mean 579.1, skew 200.6 ps (a)
-     - not measured
+     - insertion 714 ps, skew 100 ps
+     - 628.6 to 679.1 ps, mean 658.3, skew 50.5 ps
+     - 414.6 to 458.9 ps, mean 439.3, skew 44.3 ps
    * - top clk_qtr registers
-     - insertion 714 ps, plan 560 ps
-     - 580.2 to 645.0 ps, mean 589.6, skew 64.8 ps (a)
-     - not measured
-   * - top pclk registers
-     - none (asynchronous)
-     - 259.1 to 267.6 ps, mean 262.6 ps (a)
-     - not measured
+     - insertion 714 ps, skew 100 ps
+     - 617.3 to 686.0 ps, mean 641.3, skew 68.7 ps
+     - 403.1 to 452.6 ps, mean 426.3, skew 49.5 ps
+   * - SRAM clock pins
+     - none of their own
+     - 643.1 to 701.7 ps
+     - 420.7 to 476.4 ps
    * - lane clock pins
-     - plan 250 ps, pins within 20 ps
-     - 329 to 332 ps (a), 304.2 to 308.2 ps with fenced boundary registers (e),
-       331.3 to 343.1 ps with spine taps (f)
-     - not measured
+     - plan 250 ps
+     - 342.9 to 397.3 ps (over plan)
+     - 244.5 to 292.5 ps (over plan)
    * - lane clk_core, from the lane pin
-     - plan 310 ps, skew 80 ps
-     - 266.3 to 318.4 ps, mean 284.2, skew 52.1 ps (b)
-     - 158.2 to 195.4 ps, mean 180.3, skew 37.2 ps (b)
+     - plan 300 ps, skew 80 ps
+     - 266.3 to 318.4 ps, mean 284.2, skew 52.1 ps
+     - 158.2 to 195.4 ps, mean 180.3, skew 37.2 ps
    * - lane clk_half, from the lane pin
-     - plan 310 ps, skew 80 ps
-     - 280.8 to 312.7 ps, mean 291.6, skew 31.9 ps (b)
-     - 165.0 to 197.0 ps, mean 178.8, skew 32.0 ps (b)
-   * - lane crossings, clk_core and clk_half
-     - skew 100 ps
-     - 26.7 ps to clk_half, 25.0 ps to clk_core (b)
-     - 30.6 and 29.3 ps (b)
+     - plan 300 ps, skew 80 ps
+     - 280.8 to 312.7 ps, mean 291.6, skew 31.9 ps
+     - 165.0 to 197.0 ps, mean 178.8, skew 32.0 ps
    * - lane registers, from the top's port
      - 595 ps (clk_core), 714 ps (clk_half)
-     - about 581 ps mean (a), up to 626.6 ps clk_core and 620.9 ps clk_half
-       (c)
-     - not measured
-   * - crossing registers, top to lane
+     - clk_core 663.6 to 715.7 ps (over budget), clk_half 678.1 to 710.0 ps
+     - clk_core 450.7 to 487.9 ps, clk_half 457.5 to 489.5 ps
+   * - crossings within the top
      - skew 100 ps
-     - 304.1 ps (d)
-     - 193.6 ps (d)
+     - 30.1 to 51.6 ps over the six clock pairs
+     - 21.5 to 47.5 ps
+   * - crossings within a lane
+     - skew 100 ps
+     - 26.7 ps (clk_core to clk_half), 25.0 ps (back)
+     - 30.6 and 29.3 ps
+   * - crossing registers, top clk_half and each lane's
+     - skew 100 ps
+     - 18.8 (lane 6) to 62.6 ps (lane 0)
+     - 14.1 (lane 4) to 31.0 ps (lane 0)
+   * - registers across the hierarchy
+     - skew 100 ps
+     - 76.6 ps
+     - 51.9 ps
 
-(a) Trial tree of commit 13cdaa3 on the placed top of RTL 9a8e3df, on global
-routes (runs/top_cts.rst, section Trial tree of commit 13cdaa3). The skews are
-the spreads of its sink table. Hold, routing and the crossing-skew report were
-not run on that tree.
+The lane registers from the top's port add the latest lane pin of the corner
+to each register's insertion from its own pin, so they are an upper bound.
+pclk is asynchronous to the family, has no insertion budget and is not in the
+clock report. Each lane's crossing-register skew is given per lane in
+doc/crossings.rst.
 
-(b) ``scripts/clock_report.tcl`` on the lane's final database of its
-sign-off run (commit c32fc25, SIGNOFF OPEN on its throughput goal alone) with
-sign-off's SPEF of each corner, counted from the lane's clock pin
-(runs/lane_route.rst, section Sign-off). These are hand-off figures of the
-lane.
-
-(c) Derived here from (e) and (b): the latest lane pin with fenced boundary
-registers (308.2 ps) plus the latest lane register of each clock (318.4 and
-312.7 ps). The clk_core figure is over its 595 ps budget. The mean of 581 ps
-is the lane group of (a).
-
-(d) Flat timing of ``make signoff`` on commit 5695c36, routed, on sign-off's
-parasitics (runs/make_signoff.rst, section Own checks). That tree is the one
-that the trial tree (a) replaces. Its top clk_core registers stood at 918.3 ps
-mean and 1,272.5 ps at most, with 450.4 ps of skew, at SS.
-
-(e) Trial tree on the placed top of commit e052c7f, which fences each lane's
-boundary registers beside its pins, on global routes (runs/top_cts.rst). Its
-top clk_core registers spread from 507.2 to 770.8 ps and its clk_half
-registers from 528.5 to 670.8 ps at SS.
-
-The top's clk_core and clk_half skews of (a) came from each lane's boundary
-registers, spread 340 um along the spine. With them fenced beside the lane's
-pins (e), the spread remains, because the tree builder stops branching in the
-spine's middle and reaches both ends through long leaf wires, and the
-crossbar's bank registers are spread up to 345 um (runs/top_cts.rst).
-
-(f) Tree stage of commit f3957d8 on the signed-off lane, on global routes
-(runs/top_cts.rst, section Spine taps). Each clock runs in a trunk to a tap
-in each half of each spine column. The top's clk_core registers lie at 560.1
-to 678.4 ps, clk_half at 597.5 to 645.7 ps and clk_qtr at 579.8 to 621.5 ps
-at SS. Hold, routing and the crossing-skew report were not run on it.
-
-(g) Tree stage of commit 9db7d4f on the signed-off lane, on global routes
-(runs/top_cts.rst, section Non-default rule on the clock layers alone). The
-trunks run on M6 and M7, and each lane's boundary registers have a tap of
-their own for each clock. The top's clk_core registers lie at 550.4 to 612.1
-ps, clk_half at 573.1 to 615.8 ps and clk_qtr at 561.5 to 599.5 ps at SS, and
-the lane pins at 296.9 to 339.2 ps. The crossing-skew report has not run on
-it.
+At SS the top's clk_core registers, the lane pins and the lane registers
+counted from the port are over their budgets. The path to a lane pin is the
+core mux and eight buffers, three of them inserted by the tree stage's net
+repair (runs/top_route.rst). Every figure at FF is within its budget except
+the lane pins' plan of 250 ps. The chip sees the block's clock inputs as one
+``clk_core`` pin and should allow for a latest register at 691.1 ps at SS
+inside the top and 715.7 ps inside a lane.
 
 Power
 -----
@@ -751,6 +733,17 @@ sign-off passes.
        been routed to the end yet.
      - the block does not yet meet 1.125 GHz at SS, and its hold misses are
        inside the block
+   * - flat timing
+     - across the hierarchy on sign-off's netlists and parasitics of 350f82f
+       and c32fc25: setup -47.9 ps at SS (``u_clkrst/lane_rst_n`` to
+       ``u_lane4/u_ctrl/rst_n_q``) and +221.4 ps at FF, hold -17.2 ps at SS
+       and -20.3 ps at FF (lane ``sb_wdata`` registers into the SRAM write
+       ports of ``u_sb4`` to ``u_sb6``), skew across the hierarchy 76.6 ps at
+       SS and 51.9 ps at FF. The ``div_start`` stage to ``u_lane4`` misses
+       setup by 1.7 ps at SS (doc/crossings.rst).
+     - the same misses as the top's own run, seen through the lanes; a lane
+       4 restart one core period late at SS would put its clk_half out of
+       phase
    * - top clocks
      - clock-pin slew 77.3 ps at TT on ``u_crossbar/bank_q[940]/CLK`` against
        60 ps, one pin of 9,990 (350f82f)

@@ -71,3 +71,20 @@ handoff-top: $(TOP)/$(HANDOFF_STAGE).odb $(LANE)/soa_lane.lef
 	$(call handoff_level,icterine_soa)
 
 handoff: handoff-lane handoff-top
+
+# excerpts of the two reports for runs/crossings: each report without its FIGURE lines, library warnings
+# and path details, headed by the commit that wrote it
+.PHONY: crossing-excerpts
+crossing-excerpts:
+	@mkdir -p runs/crossings
+	@for report in crossing_report div_start_report; do \
+	  for corner in slow fast; do \
+	    test -s $(CHECKS)/$${report}_$$corner.rpt || { echo "no $(CHECKS)/$${report}_$$corner.rpt"; exit 1; }; \
+	    grep -q "^PASS $$report $$corner\|^FAIL $$report $$corner" $(CHECKS)/$${report}_$$corner.rpt || \
+	      { echo "$${report}_$$corner.rpt has no verdict"; exit 1; }; \
+	    { echo "Excerpt of $(CHECKS)/$${report}_$$corner.rpt, written by make crossing-excerpts at commit $$(git rev-parse --short HEAD)"; \
+	      awk '/^Worst paths/ {skip = 1} /^(PASS|FAIL) / {skip = 0} !skip && !/^Warning|^FIGURE/' \
+	        $(CHECKS)/$${report}_$$corner.rpt; \
+	    } > runs/crossings/$${report}_$$corner.txt; \
+	  done; \
+	done
