@@ -270,8 +270,11 @@ closes it, or the row of signoff/pending that keeps it open.
      - Lane: skew 52.1 ps at SS on the signed-off database, latest
        registers 318.4 ps from the pin against 300 ps (run record *Lane
        global and detailed routing*). Top: open, lane pins at 297-339 ps
-       against 250 ps with the trees of 9db7d4f, trunks on M6 and M7 (run
-       record *Top clock tree*).
+       against 250 ps with the trees of 9db7d4f, trunks on M6 and M7, on
+       global routes (run record *Top clock tree*), and at 342.9-397.3 ps at
+       SS on sign-off's extraction of the routed top of 350f82f. Each lane's
+       crossing registers lie within 62.6 ps of the top's clk_half at SS and
+       31.0 ps at FF (*Icterine-SOA synchronous crossings*).
    * - CL6
      - The balance on placement means left the lanes 150 ps ahead and cost
        13,944 hold buffers.

@@ -409,7 +409,7 @@ restart under the same rule. A gate-level simulation of the routed netlists
 (``make divider-phase``, doc/crossings.rst) showed all nine dividers taking
 the new phase on edge E + 4 after each of seven pulses. The timing of the
 distribution to the nine restart registers is reported by ``make
-div-start-report`` on sign-off's netlists and parasitics (doc/crossings.rst,
+div-start-report`` on sign-off's netlists and parasitics (*Icterine-SOA synchronous crossings*,
 section Divider restart timing). On the routed top of 350f82f every stage
 meets setup and hold at FF, and at SS every stage but one: the stage from
 ``u_clkrst/lane_div_start`` to ``u_lane4/u_div/start_q`` misses setup by
@@ -474,7 +474,7 @@ and the earliest register of a domain. The sources are
 ``scripts/clock_report.tcl`` (``make clock-report``, run on these databases at
 commit 42710cf, runs/top_route.rst, section Project checks),
 ``scripts/crossing_report.tcl`` (``make crossing-report`` at commit 22d249d,
-doc/crossings.rst) and ``scripts/flat_timing.tcl`` (SS at commit 42710cf, FF
+*Icterine-SOA synchronous crossings*) and ``scripts/flat_timing.tcl`` (SS at commit 42710cf, FF
 at commit 22d249d). The budgets are those of *Icterine-SOA specification*,
 section Clock insertion and skew.
 
@@ -538,8 +538,8 @@ section Clock insertion and skew.
 The lane registers from the top's port add the latest lane pin of the corner
 to each register's insertion from its own pin, so they are an upper bound.
 pclk is asynchronous to the family, has no insertion budget and is not in the
-clock report. Each lane's crossing-register skew is given per lane in
-doc/crossings.rst.
+clock report. Each lane's crossing-register skew is given in
+*Icterine-SOA synchronous crossings*, section Crossing-register skew.
 
 At SS the top's clk_core registers, the lane pins and the lane registers
 counted from the port are over their budgets. The path to a lane pin is the
@@ -740,7 +740,7 @@ sign-off passes.
        and -20.3 ps at FF (lane ``sb_wdata`` registers into the SRAM write
        ports of ``u_sb4`` to ``u_sb6``), skew across the hierarchy 76.6 ps at
        SS and 51.9 ps at FF. The ``div_start`` stage to ``u_lane4`` misses
-       setup by 1.7 ps at SS (doc/crossings.rst).
+       setup by 1.7 ps at SS (*Icterine-SOA synchronous crossings*).
      - the same misses as the top's own run, seen through the lanes; a lane
        4 restart one core period late at SS would put its clk_half out of
        phase

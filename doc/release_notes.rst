@@ -76,9 +76,18 @@ summary:
   at FF in ``shift``. One clock pin at 77.3 ps against 60 ps and two scan
   enables at 0.735 ns against 0.32 ns (sign-off of 350f82f,
   runs/top_route.rst). DRC, LVS, IR drop (1.60%) and routing pass.
-- clocks: on the routed top of 350f82f the top's clk_core registers lie at
-  558 to 647 ps at SS, against 595 ps, and the lane pins at 297 to 339 ps
-  against 250 ps on global routes (runs/top_cts.rst).
+- clocks: on sign-off's extraction of the routed top of 350f82f the top's
+  clk_core registers lie at 596.9 to 691.1 ps at SS, against 595 ps, and the
+  lane pins at 342.9 to 397.3 ps against 250 ps. At FF every figure is within
+  its budget but the lane pins' plan (*Icterine-SOA integration notes*,
+  section Clock insertion and skew).
+- flat timing across the hierarchy: setup -47.9 ps at SS and +221.4 ps at FF,
+  hold -17.2 ps at SS and -20.3 ps at FF at the SRAM write ports that the
+  lanes drive, skew 76.6 and 51.9 ps.
+- crossings: every synchronous crossing class is timed, none is cut by an
+  exception, and each lane's crossing registers are within 62.6 ps of the
+  top's clk_half at SS and 31.0 ps at FF. The ``div_start`` stage to lane 4
+  misses setup by 1.7 ps at SS (*Icterine-SOA synchronous crossings*).
 - throughput: one capture per 328 core cycles against 318.75, and 2,628 core
   cycles a lane against 2,550 (bench on 14ed3aa, runs/throughput.rst).
 - mutants: ``signoff run --release`` on the lane (commit 44b051b) fails its
