@@ -38,7 +38,10 @@ foreach rule [[ord::get_db_block] getNonDefaultRules] {
   }
 }
 
-detailed_route -output_drc $build_dir/route.drc.rpt -output_maze $build_dir/route.maze.log -verbose 1
+# The marker report is also written every fifth iteration, so that a route that stalls can be read on
+# its marker map before it ends.
+detailed_route -output_drc $build_dir/route.drc.rpt -drc_report_iter_step 5 -output_maze $build_dir/route.maze.log \
+  -verbose 1
 check_antennas -report_file $build_dir/route.antenna.rpt
 
 # fill
