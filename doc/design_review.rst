@@ -259,9 +259,9 @@ closes it, or the row of signoff/pending that keeps it open.
        routing*, sections *Post-route ECO* and *Sign-off*). Top: open,
        -17.4 ps at FF at the SRAM write ports that the lanes drive, which
        were already under zero on global routes. A hold repair at FF on
-       global routes (97240a3) is not routed yet (run record *Top route
-       and sign-off on the signed-off lane*, section *Repair on global
-       routes*).
+       global routes (97240a3), once routed, left -21.3 ps at FF on 258
+       such ports in the flow's timing (run record *Top route and sign-off
+       on the signed-off lane*, section *Repair on global routes*).
    * - CL5
      - The lane's divided branch and the top's trunk were far over the
        clock budget.

@@ -729,8 +729,9 @@ sign-off passes.
        ``u_boundary4/xbar_rdata[78]``). Hold -7.2 ps at SS, -15.2 ps at TT
        and -17.4 ps at FF in ``func``, at the SRAM write ports that the lanes
        drive directly, and -21.7 ps at FF in ``shift`` (sign-off of 350f82f,
-       runs/top_route.rst). The repair on global routes of 97240a3 has not
-       been routed to the end yet.
+       runs/top_route.rst). The repair on global routes of 97240a3, routed
+       with the flow of 3ba71ef, reads setup +3.5 ps at SS and hold -21.3 ps
+       at FF in the flow's timing, and has not been signed off.
      - the block does not yet meet 1.125 GHz at SS, and its hold misses are
        inside the block
    * - flat timing

@@ -11,9 +11,13 @@ block is built in ASAP7 as one hard macro, ``icterine_soa``, of 601.506 by
 SRAMs and runs on ``clk_core`` at 1.125 GHz.
 
 This release is not signed off. The lane's sign-off run ends in SIGNOFF OPEN
-and the top's in SIGNOFF FAIL (runs/lane_route.rst, runs/top_route.rst), the
-top's release run (``signoff run ... --release``) has not been made, and the
-open items below stand against it.
+and the top's in SIGNOFF FAIL (runs/lane_route.rst, runs/top_route.rst). The
+release runs (``signoff run ... --release``) fail at both levels: the lane's on
+its mutant bar and its throughput goal, the top's on slack, clocks,
+electrical, levels and its throughput goal, with every other check passing.
+The open items below stand against it. ``make signoff`` last ran from a clean
+checkout at commit 5695c36, before the RTL freeze, and has not been repeated
+on the current flow.
 
 Contents
 --------

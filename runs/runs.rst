@@ -34,6 +34,7 @@ top, 9db7d4f        grt             +23.3     0          -14.3       0
 top, 7dde330        cts (trial)
 top, 350f82f        signoff         -11.5     -0.01      -21.7       0          0 (0)    15,479
 top, 97240a3        grt_hold        +23.3     0          +19.0
+top, 3ba71ef        route, ECO      +3.5      0          -21.3                  0
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -82,4 +83,5 @@ The top row of 350f82f is the full sign-off run on the route of the 9db7d4f tree
 detailed route (top_route.rst). Its hold is the worst over modes and corners (shift mode at FF), and its
 area is the top's own cell area. The top row of 97240a3 is the same grt database after the repair on global routes
 of that commit (top_route.rst, section Repair on global routes), with the flow's timing at SS on global
-routes; its detailed route had not finished when the row was written.
+routes. Its route row (3ba71ef) is the same database after the detailed route and the post-route ECO,
+with the flow's timing on sign-off's extraction after the ECO; its hold column is the worst at FF.

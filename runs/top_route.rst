@@ -147,21 +147,76 @@ grt_hold          SS      no setup violation at a 10 ps margin, worst setup +23.
 ================  ======  ===========================================================  =======
 
 The slew pass of that build kept the case lifted through its incremental global route and its timing
-report. Commit 959be98 puts the case back after the repair. The detailed route of this database started
-at 16:34 with 12 threads and converges more slowly than the route above:
+report. Commit 959be98 puts the case back after the repair. The detailed route of that database, started
+at 16:34 with 12 threads, was stopped with its session after 25 iterations at 142 to 170 violations.
+
+The four passes were run again with the flow of commit 3ba71ef, which adds to 959be98 a marker report
+every fifth iteration of the router, on the same grt database and with 12 threads. They repaired the same
+pins and endpoints with the same cell counts, and their timing on global routes was the same (setup
++23.3 ps, hold +19.0 ps at SS). This detailed route converged to zero violations after 36 iterations in
+4 hours 25 minutes:
 
 =================  ======================================================================
 iterations         violations
 =================  ======================================================================
-0 to 5             63,069, 20,443, 18,865, 6,399, 4,062, 3,148
-6 to 20            2,537, 2,185, 1,978, 1,539, 1,205, 1,004, 603, 513, 318, 277, 200, 727,
-                   349, 243, 171
+0 to 5             62,860, 20,363, 18,940, 6,430, 4,079, 3,250
+6 to 20            2,511, 2,248, 1,940, 1,639, 1,032, 710, 504, 370, 301, 215, 198, 198,
+                   170, 111, 97
+21 to 35           71, 63, 61, 53, 53, 50, 50, 17, 12, 11, 8, 6, 6, 6, 0
 =================  ======================================================================
 
-Its late iterations took 10 to 14 minutes each with two to three threads busy. The marker map has not
-been read, so whether the violations sit at the new cells beside the SRAM pins is not known. The route
-had not finished when this record was written, and neither the ECO, the GDS nor a sign-off run exists
-for it. The flow's figures of the top therefore remain those of 350f82f above.
+The marker reports show where the router spent its late iterations. At the fifth iteration all but 3 of
+3,250 markers lay in a window of 60 by 80 um (x 380 to 440 um, y 200 to 280 um) on the crossbar's nets,
+at the tenth all but 1 of 1,032, and at the twentieth 61 of 97 sat in one 10 um tile at (400, 240) um,
+half of them M1 spacing between neighbouring crossbar nets. The 20 um tile at (400, 240) um holds 1,623
+cells, most of them OAI22x1, on 55% of its area. The repair on global routes added no cell to any tile
+of that window (the grt and grt_hold databases hold the same cells there), so the slow convergence
+comes from the crossbar's density beside ``u_sb6`` and not from the new hold cells. The late iterations
+took 5 to 16 minutes each.
+
+The three ECO stages then took 135, 121 and 128 s, and the GDS was written. The flow's timing on
+sign-off's extraction:
+
+=========  =========  ======================  ======================
+clock      check      route, SS / FF (ps)     after the ECO, SS / FF
+=========  =========  ======================  ======================
+clk_core   setup      -16.9 (24) / +235.9     +3.5 / +235.9
+clk_core   hold       +25.9 / +8.2            +25.9 / +8.2
+clk_half   setup      +31.9 / +270.1          +31.9 / +270.1
+clk_half   hold       +1.1 / -21.3 (262)      +0.7 / -21.3 (258)
+clk_qtr    setup      +98.1 / +540.5          +98.1 / +540.5
+clk_qtr    hold       +33.5 / +11.4           +33.5 / +11.4
+=========  =========  ======================  ======================
+
+The setup ECO made 140 cells faster and cleared every setup miss at SS. Hold at FF is worse than on the
+route of 350f82f (-21.3 ps on 258 endpoints against -17.4 ps on 111), again at SRAM write ports that the
+lanes drive (``u_sb2`` to ``u_sb5``), where the ECO found no cell to slow. The hold cells that the repair
+at FF put on these paths with a 10 ps margin on global routes therefore fell short by more than 30 ps
+after routing. The setup pass at SS that follows the hold passes on global routes was not timed at FF,
+so whether its resizing took back some of that margin is not known. No sign-off run had been made on
+this database when this record was written.
+
+Release bars
+------------
+
+``signoff run signoff/icterine_soa.toml --release -j 4`` ran on the routed top of 350f82f at commit
+3b370f6 (the flow and the design unchanged since 350f82f) in 13,400 s, most of it the DRC deck at four
+jobs (13,317 s). It ended in SIGNOFF FAIL on the same five checks as the normal run, each under its
+pending row, since a release allows none:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 3078 s
+   FAIL  slack        41 of 48 items passed, 3082 s
+   FAIL  clocks       14 of 16 items passed, 3841 s
+   PASS  mutants      2 of 2 items passed, 5878 s
+   PASS  drc          3 of 3 items passed, 13317 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  goals        3 of 4 items passed, 0 s
+   SIGNOFF FAIL icterine_soa (not signed off): 25 passed; failed: slack, clocks, electrical, levels, goals
+
+The mutant bars, which bind on the top's own bench at a release, pass with 28 of 30 (93.3%) and 16 of 20
+(80%) caught. Coverage on the top's own bench is 98.7% of lines and 97.6% of branches.
 
 Project checks
 --------------
