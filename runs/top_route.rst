@@ -193,8 +193,24 @@ route of 350f82f (-21.3 ps on 258 endpoints against -17.4 ps on 111), again at S
 lanes drive (``u_sb2`` to ``u_sb5``), where the ECO found no cell to slow. The hold cells that the repair
 at FF put on these paths with a 10 ps margin on global routes therefore fell short by more than 30 ps
 after routing. The setup pass at SS that follows the hold passes on global routes was not timed at FF,
-so whether its resizing took back some of that margin is not known. No sign-off run had been made on
-this database when this record was written.
+so whether its resizing took back some of that margin is not known.
+
+``signoff run signoff/icterine_soa.toml --only slack,clocks,electrical,routing -j 6`` on this database
+(in the build of the worktree at 3ba71ef) agrees with the flow to the tenth of a picosecond:
+
+=========  ==================  ==================  ==================
+mode       SS setup / hold     TT setup / hold     FF setup / hold
+=========  ==================  ==================  ==================
+func       +3.5 / +0.7         +194.8 / -12.6      +235.9 / -21.3
+shift      +2,743.4 / +0.7     +2,973.2 / -12.6    +3,095.1 / -21.3
+=========  ==================  ==================  ==================
+
+Setup passes at every corner, and so do hold at SS and the shift-mode input paths that failed before.
+Hold fails at TT on 69 and at FF on 258 SRAM write ports (``u_lane3/sb_wdata[82]`` to
+``u_sb3/u_ram/wd_in[82]`` the worst). The scan enables of ``u_clkrst/rst_half`` and ``rst_qtr`` are
+repaired, and the slew check now fails on 79 pins at SS, the worst 0.394 ns at ``u_regblock/wire9342/A``
+and 0.386 ns at a hold buffer, against 0.32 ns. The clocks and routing checks had not ended when this
+record was written, and no DRC, LVS, flat timing or hand-off run has been made on this database.
 
 Release bars
 ------------
