@@ -53,11 +53,15 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 picture_lefs = $(if $(filter icterine_soa,$(1)),$(PLATFORM_LEF)/fakeram_256x128.lef$(comma)$(PLATFORM_LEF)/fakeram7_256x256.lef$(comma)$(PLATFORM_LEF)/fakeram7_128x64.lef$(comma)$(LANE)/soa_lane.lef)
 comma := ,
 
-define openroad_stage
+define openroad_session
 	cd $(PROJECT_ROOT) && LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) $(if $(4),CORNER=$(4)) $(if $(5),MODE=$(5)) \
 	/usr/bin/time -f "$(2) %e s" -o $(BUILD)/$(1)/$(2).time \
 	$(OPENROAD) -log $(BUILD)/$(1)/$(2).log flow/$(3)
 	! grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(BUILD)/$(1)/$(2).log
+endef
+
+define openroad_stage
+	$(call openroad_session,$(1),$(2),$(3),$(4),$(5))
 	klayout -zz -rd def_file=$(BUILD)/$(1)/$(2).def -rd png=$(BUILD)/$(1)/$(2).png \
 	-rd lefs=$(call picture_lefs,$(1)) -r flow/picture.py
 endef
@@ -180,16 +184,16 @@ $(1)/eco.odb: $(1)/eco.stamp
 	$$(call openroad_stage,$(2),eco_fast,eco.tcl,fast,hold)
 	$$(call openroad_stage,$(2),eco,eco.tcl,slow,hold)
 
-$(1)/final.gds: $(1)/eco.odb flow/gds.sh $(3)
-	cp $(1)/eco.odb $(1)/final.odb
-	cp $(1)/eco.def $(1)/final.def
-	cp $(1)/eco.v $(1)/final.v
+$(1)/final.gds: $(1)/$(or $(6),eco).odb flow/gds.sh $(3)
+	cp $(1)/$(or $(6),eco).odb $(1)/final.odb
+	cp $(1)/$(or $(6),eco).def $(1)/final.def
+	cp $(1)/$(or $(6),eco).v $(1)/final.v
 	flow/gds.sh $(2) $(1) $(3)
 $(1)/final.odb: $(1)/final.gds
 endef
 
 $(eval $(call late_stages,$(LANE),soa_lane,))
-$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/grt_hold.odb))
+$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/grt_hold.odb,eco_route))
 $(LANE)/eco.latency.rpt: $(LANE)/eco.odb
 
 # Before routing, the top repairs slew at the slow corner on its global routes, hold at the fast corner
@@ -201,6 +205,16 @@ $(TOP)/grt_hold.odb: $(TOP)/grt_hold.stamp
 	$(call openroad_stage,icterine_soa,grt_hold_func,grt_hold.tcl,fast,func)
 	$(call openroad_stage,icterine_soa,grt_hold_shift,grt_hold.tcl,fast,shift)
 	$(call openroad_stage,icterine_soa,grt_hold,grt_hold.tcl,slow,func)
+
+# After the Vt swaps, the top upsizes drivers for slew at SS and clock-pin slew at TT, puts delay cells
+# on the hold endpoints left at FF, and routes the changed nets again.
+$(TOP)/eco_route.stamp: $(TOP)/eco.odb flow/eco_route.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/eco_route.odb: $(TOP)/eco_route.stamp
+	$(call openroad_session,icterine_soa,eco_route_slew,eco_route.tcl,slow)
+	$(call openroad_session,icterine_soa,eco_route_clock,eco_route.tcl,typical)
+	$(call openroad_stage,icterine_soa,eco_route,eco_route.tcl,fast)
+	$(call openroad_session,icterine_soa,eco_route_report,eco_route.tcl,slow)
 
 .PHONY: lane-cts lane-hold lane-grt lane-route lane-eco lane-gds top-cts top-hold top-grt top-route top-eco top-gds
 lane-cts: $(LANE)/cts.odb

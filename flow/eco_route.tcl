@@ -1,0 +1,394 @@
+source flow/setup.tcl
+source flow/report.tcl
+source flow/parasitics.tcl
+
+# Post-route ECO with new cells, the top only, one corner a session. The slow and typical sessions list
+# the drivers to upsize for signal slew at SS and clock-pin slew at TT. The fast session upsizes them,
+# puts kit delay cells on the hold endpoints that no Vt swap of eco.tcl can reach (lane outputs wired
+# straight into SRAM write ports and boundary registers), legalizes the changed cells alone, routes the
+# changed nets again and extracts. The last slow session reports on that extraction.
+set stage $::env(STAGE)
+set db [ord::get_db]
+set block_start [clock seconds]
+proc step {label} {
+  global block_start stage
+  puts [format "%s: %s at %d s" $stage $label [expr {[clock seconds] - $block_start}]]
+}
+
+if {$stage eq "eco_route_report"} {
+  read_db $build_dir/eco_route.odb
+  design_ready
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+  read_signoff_parasitics $build_dir/eco_route.spef
+  timing_report eco_route_report
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_report.slew.rpt
+  exit
+}
+
+read_db $build_dir/eco.odb
+design_ready
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+read_signoff_parasitics $build_dir/route.spef
+step loaded
+
+# a larger drive of the same cell
+# The same function, pins and Vt flavour, the smallest area above the cell's own, and none of the
+# flow's dont-use cells.
+proc larger_master {inst} {
+  global db
+  set master [$inst getMaster]
+  if {![regexp {^(.*)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7_75t_(SL|L|R)$} [$master getName] all base drive dummy flavour]} {
+    return NULL
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set best NULL
+  set best_area 0
+  foreach lib [$db getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${base}x(p?\[0-9\]+(p\[0-9\]+)?f?)_ASAP7_75t_${flavour}\$" $name]} continue
+      if {[string match *xp* $name] || [string match *x1p* $name]} continue
+      if {[lsort [lmap mterm [$other getMTerms] { $mterm getName }]] ne $pins} continue
+      set other_area [expr {[$other getWidth] * [$other getHeight]}]
+      if {$other_area <= $area} continue
+      if {$best eq "NULL" || $other_area < $best_area} {
+        set best $other
+        set best_area $other_area
+      }
+    }
+  }
+  return $best
+}
+
+proc driver_of {pin_name} {
+  global block
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { return NULL }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return NULL }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -quiet -of_objects $driver]
+    if {$cell ne ""} { return [sta::sta_to_db_inst $cell] }
+  }
+  return NULL
+}
+
+proc write_upsizes {file drivers} {
+  set out [open $file w]
+  foreach inst $drivers {
+    set larger [larger_master $inst]
+    if {$larger eq "NULL"} {
+      puts "eco_route: no larger drive for [$inst getName] ([[$inst getMaster] getName])"
+      continue
+    }
+    puts $out "[$inst getName] [$larger getName]"
+  }
+  close $out
+}
+
+# signal slew at SS
+# Drivers of every pin above 95% of the limit are listed, so that the route's small changes keep them
+# under it.
+if {$stage eq "eco_route_slew"} {
+  set drivers {}
+  set_max_transition [expr {0.32 * 0.95 * 1000.0}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set inst [driver_of $pin]
+    if {$inst ne "NULL" && [lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
+  }
+  puts "eco_route: [llength $drivers] drivers of pins over 95% of the slew limit at SS"
+  write_upsizes $build_dir/eco_route_slew.upsize $drivers
+  exit
+}
+
+# clock-pin slew at TT
+# Sign-off limits the slew at register clock pins to 60 ps at TT. Drivers of clock pins over 54 ps are
+# listed.
+if {$stage eq "eco_route_clock"} {
+  set clock_limit 54.0
+  set drivers {}
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_limit} continue
+    incr over
+    set inst [driver_of [get_full_name $pin]]
+    if {$inst ne "NULL" && [lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
+    puts "eco_route: clock pin [get_full_name $pin] at $slew ps"
+  }
+  puts "eco_route: $over clock pins over $clock_limit ps at TT, [llength $drivers] drivers"
+  write_upsizes $build_dir/eco_route_clock.upsize $drivers
+  exit
+}
+
+# remaining work of the fast session
+# Fillers and decaps are taken out for the route, as in the route stage, and put back after it. A
+# buffer ECO routed with them in place stopped on a pin without an access point (DRT-1231).
+remove_fillers
+
+global_route -start_incremental
+step "incremental global route opened"
+
+# cell area in 10 um tiles
+set tile [ord::microns_to_dbu 10.0]
+set filled {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [expr {([$box xMin] + [$box xMax]) / 2 / $tile}],[expr {([$box yMin] + [$box yMax]) / 2 / $tile}]
+  dict incr filled $key [expr {[$box getDX] * [$box getDY]}]
+}
+proc tile_use {inst} {
+  global tile filled
+  set box [$inst getBBox]
+  set key [expr {([$box xMin] + [$box xMax]) / 2 / $tile}],[expr {([$box yMin] + [$box yMax]) / 2 / $tile}]
+  if {![dict exists $filled $key]} { return 0.0 }
+  return [expr {double([dict get $filled $key]) / ($tile * $tile)}]
+}
+
+# upsizes
+# A driver in a tile over half full of cells keeps its size, because routing the changed nets there again
+# takes the router dozens of iterations. The ECO of the 3ba71ef route that did so kept 1,938 markers
+# after eight iterations, all but a few in the crossbar beside u_sb6.
+set tile_limit 0.5
+set changed {}
+set rerouted {}
+foreach list {eco_route_slew.upsize eco_route_clock.upsize} {
+  set source [open $build_dir/$list]
+  foreach line [split [string trim [read $source]] \n] {
+    if {$line eq ""} continue
+    set name [string range $line 0 [expr {[string last " " $line] - 1}]]
+    set master [lindex [split $line " "] end]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco_route: no instance $name in $list" }
+    if {[lsearch -exact $changed $inst] >= 0} continue
+    if {[tile_use $inst] > $tile_limit} {
+      puts "eco_route: $name kept, its tile [format %.0f [expr {100 * [tile_use $inst]}]]% full"
+      continue
+    }
+    $inst swapMaster [$db findMaster $master]
+    lappend changed $inst
+  }
+  close $source
+}
+puts "eco_route: [llength $changed] drivers upsized"
+
+# hold endpoints at FF
+# Each endpoint under the margin gets one delay cell beside its pin, the smallest whose FF delay (5 ps
+# input slew, 0.36 fF load) covers the need, or two of them. This session does not time setup. On the
+# route of 3ba71ef these endpoints had at least 550 ps of setup slack at SS, against at most 95 ps for an
+# HB4 at SS, and the report session times setup at SS afterwards.
+set hold_margin 8.0
+set delay_cells {
+  HB1xp67_ASAP7_75t_R 11.5
+  HB2xp67_ASAP7_75t_R 18.1
+  HB3xp67_ASAP7_75t_R 25.5
+  HB4xp67_ASAP7_75t_R 33.8
+}
+proc pick_chain {need} {
+  global delay_cells
+  foreach {cell delay} $delay_cells {
+    if {$delay >= $need} { return [list $cell] }
+  }
+  foreach {cell delay} $delay_cells {
+    if {2 * $delay >= $need} { return [list $cell $cell] }
+  }
+  return {}
+}
+
+set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
+set endpoints [lmap path $paths { list [get_full_name [get_property $path endpoint]] [get_property $path slack] }]
+set targets {}
+foreach endpoint $endpoints {
+  lassign $endpoint name slack
+  set slash [string last / $name]
+  if {$slash < 0} {
+    puts "eco_route: left alone, a port: $name"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { error "eco_route: no pin $name in the database" }
+  lappend targets [list $iterm $slack]
+}
+puts "eco_route: [llength $targets] hold endpoints under $hold_margin ps"
+
+# spots
+# A buffer for a macro pin goes outside the macro edge nearest the pin, one for a cell pin on the cell.
+set row_height [ord::microns_to_dbu 0.27]
+set offset [ord::microns_to_dbu 1.0]
+proc spot {iterm} {
+  global row_height offset
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {![[$inst getMaster] isBlock]} { return [list [$box xMin] [$box yMin]] }
+  set gaps [list [expr {$px - [$box xMin]}] left [expr {[$box xMax] - $px}] right \
+              [expr {$py - [$box yMin]}] bottom [expr {[$box yMax] - $py}] top]
+  switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+    left   { return [list [expr {[$box xMin] - 2 * $offset}] $py] }
+    right  { return [list [expr {[$box xMax] + $offset}] $py] }
+    bottom { return [list $px [expr {[$box yMin] - $offset - $row_height}]] }
+    top    { return [list $px [expr {[$box yMax] + $offset}]] }
+  }
+}
+
+proc fence_at {x y} {
+  global block
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
+# insertion
+# The old wire of each edited net is removed, because it ends on a pin that now belongs to another net,
+# and the router takes the net as unrouted.
+set count 0
+set buffers {}
+foreach target $targets {
+  lassign $target iterm slack
+  lassign [spot $iterm] x y
+  set chain [pick_chain [expr {$hold_margin - $slack}]]
+  if {![llength $chain]} {
+    puts "eco_route: no chain covers [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $slack ps"
+    continue
+  }
+  set fence [fence_at $x $y]
+  set net [$iterm getNet]
+  lappend rerouted $net
+  $iterm disconnect
+  set input $net
+  foreach cell $chain {
+    set name eco_hold_$count
+    incr count
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
+    if {$fence ne "NULL"} { $fence addInst $buffer }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    lappend buffers $buffer
+    set input $output
+  }
+  $iterm connect $input
+}
+puts "eco_route: $count delay cells on [llength $rerouted] nets"
+step "cells inserted"
+
+
+# legalization of the new and upsized cells alone
+# Every other placed cell is locked, so that no routed cell moves.
+set moving {}
+foreach inst [concat $changed $buffers] { dict set moving $inst 1 }
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moving $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+step legalized
+
+# wires of the edited nets
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $rerouted $net] < 0} { lappend rerouted $net }
+  }
+}
+# The ECO of the 3ba71ef route stopped on the scan enables of u_boundary5 and u_boundary6 registers
+# (DRT-1231), on nets it had not edited, so the boundary registers' scan-enable nets are routed again
+# too. Each spans one boundary's register band.
+set enables 0
+foreach inst [$block getInsts] {
+  if {![string match u_boundary* [$inst getName]]} continue
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {[lsearch -exact $rerouted [$iterm getNet]] < 0} {
+    lappend rerouted [$iterm getNet]
+    incr enables
+  }
+}
+puts "eco_route: $enables scan-enable nets of the boundary registers to route again"
+foreach net $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco_route: wires of [llength $rerouted] nets removed"
+
+global_route -end_incremental
+step "incremental global route closed"
+
+# detailed route as in the route stage
+set_thread_count $::env(THREADS)
+set_routing_layers -signal M2-$max_layer -clock $clock_layers
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} { $layer_rule setWidth [$layer getWidth] }
+  }
+}
+# The router can stop on a pin without an access point (DRT-1231) on a net that no edit touched, when it
+# rips up a routed net whose pins got no access point. That net's wire is then removed as well and the
+# route is run again. The pin is named only in the router's messages.
+set handled {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $build_dir/eco_route.drc.rpt -drc_report_iter_step 5 \
+      -output_maze $build_dir/eco_route.maze.log -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
+  set pin [lindex $pins end]
+  if {$attempt >= 8 || ![string match *DRT-1231* $message] || $pin eq "" || [lsearch -exact $handled $pin] >= 0} {
+    error $message
+  }
+  lappend handled $pin
+  set slash [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "eco_route: attempt $attempt stopped on $pin, wire of [[$iterm getNet] getName] removed"
+}
+check_antennas -report_file $build_dir/eco_route.antenna.rpt
+step routed
+
+# fill
+filler_placement [concat {*}[lmap vt {L R SL} {
+  list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
+}]]
+global_connect
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} { error "eco_route: supply net $net is not connected" }
+}
+check_placement -verbose
+
+stage_done eco_route
+write_verilog $build_dir/eco_route.v
+signoff_parasitics $build_dir/eco_route.spef
+timing_report eco_route
+step done
