@@ -193,7 +193,7 @@ $(1)/final.odb: $(1)/final.gds
 endef
 
 $(eval $(call late_stages,$(LANE),soa_lane,))
-$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/grt_hold.odb,eco_route))
+$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/grt_hold.odb,eco_final))
 $(LANE)/eco.latency.rpt: $(LANE)/eco.odb
 
 # Before routing, the top repairs slew at the slow corner on its global routes, hold at the fast corner
@@ -215,6 +215,14 @@ $(TOP)/eco_route.odb: $(TOP)/eco_route.stamp
 	$(call openroad_session,icterine_soa,eco_route_clock,eco_route.tcl,typical)
 	$(call openroad_stage,icterine_soa,eco_route,eco_route.tcl,fast)
 	$(call openroad_session,icterine_soa,eco_route_report,eco_route.tcl,slow)
+
+# the Vt swaps of eco.tcl once more, on the ECO's extraction
+$(TOP)/eco_final.stamp: $(TOP)/eco_route.odb flow/eco.tcl flow/parasitics.tcl flow/vt.tcl flow/clock.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/eco_final.odb: $(TOP)/eco_final.stamp
+	$(call openroad_stage,icterine_soa,eco_final_slow,eco.tcl,slow,setup)
+	$(call openroad_stage,icterine_soa,eco_final_fast,eco.tcl,fast,hold)
+	$(call openroad_stage,icterine_soa,eco_final,eco.tcl,slow,hold)
 
 .PHONY: lane-cts lane-hold lane-grt lane-route lane-eco lane-gds top-cts top-hold top-grt top-route top-eco top-gds
 lane-cts: $(LANE)/cts.odb

@@ -10,8 +10,12 @@ source flow/vt.tcl
 # routed database stays clean. Buffers and new wires were tried first: the router, run again on the routed
 # lane, stopped on pins without an access point (DRT-1231) on nets that the repair had not touched.
 set corner $::env(CORNER)
-set passes {route eco_slow eco_fast eco}
-set stage [dict get {slow,setup eco_slow fast,hold eco_fast slow,hold eco} $corner,$::env(MODE)]
+# The top runs the three passes again after its ECO with new cells (eco_route.tcl), on that ECO's
+# extraction.
+set stage $::env(STAGE)
+foreach passes {{route eco_slow eco_fast eco} {eco_route eco_final_slow eco_final_fast eco_final}} {
+  if {[lsearch $passes $stage] > 0} break
+}
 set previous [lindex $passes [expr {[lsearch $passes $stage] - 1}]]
 read_db $build_dir/$previous.odb
 design_ready
@@ -20,7 +24,7 @@ read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 # The wires are those of the route stage, whose extraction is read here. Extraction in this session
 # would rewrite the routed wires.
-read_signoff_parasitics $build_dir/route.spef
+read_signoff_parasitics $build_dir/[lindex $passes 0].spef
 timing_report ${stage}_in
 
 set db [ord::get_db]
@@ -58,7 +62,7 @@ proc path_cells {path} {
 }
 
 # setup slack of each cell at the slow corner, for the hold repair at the fast one
-set slack_file $build_dir/eco_slow.cell_slack
+set slack_file $build_dir/[lindex $passes 1].cell_slack
 proc write_cell_slacks {} {
   global block slack_file
   set out [open $slack_file w]
@@ -196,7 +200,7 @@ if {$corner eq "slow"} {
     }
   }
   if {[llength $paths]} { puts "eco: [llength $paths] setup failures after the hold swaps, their slowed cells restored" }
-  if {$stage eq "eco_slow"} { write_cell_slacks }
+  if {$stage eq [lindex $passes 1]} { write_cell_slacks }
 }
 
 set total 0
