@@ -10,7 +10,8 @@ in *Icterine-SOA interface*, and the design itself in *Icterine-SOA
 specification*.
 
 Both levels have been routed and run through sign-off, and neither has passed
-it (the top's routed database is that of commit 350f82f). Every measured figure below therefore names the run that made it,
+it (the top's latest full sign-off is of commit 350f82f, and its timing sign-off of the route finished by
+the ECO of 7a5a875). Every measured figure below therefore names the run that made it,
 and figures that only the final database can give are marked as such. The
 open items are listed in Open items.
 
@@ -725,15 +726,15 @@ sign-off passes.
      - the lane's views in ``build/handoff/soa_lane`` come from this database,
        and the routed top of 350f82f is built on it
    * - top timing
-     - setup -11.5 ps at SS on one endpoint (``u_crossbar/bank_q[78]`` to
-       ``u_boundary4/xbar_rdata[78]``). Hold -7.2 ps at SS, -15.2 ps at TT
-       and -17.4 ps at FF in ``func``, at the SRAM write ports that the lanes
-       drive directly, and -21.7 ps at FF in ``shift`` (sign-off of 350f82f,
-       runs/top_route.rst). The repair on global routes of 97240a3, routed
-       with the flow of 3ba71ef, reads setup +3.5 ps at SS and hold -21.3 ps
-       at FF in the flow's timing, and has not been signed off.
-     - the block does not yet meet 1.125 GHz at SS, and its hold misses are
-       inside the block
+     - on the route of 3ba71ef finished by the post-route ECO with new cells
+       of 7cc5573 and 7a5a875, setup passes at every corner (+3.5 ps at SS)
+       and hold in ``func`` at every corner (+7.8 ps at FF). Hold misses by
+       6.0 ps at FF in ``shift`` on 7 inputs into ``u_writer``
+       (``s_axis_cap_tdata[178]`` to ``u_writer/beat_obs[82]`` the worst),
+       runs/top_route.rst, section Post-route ECO with new cells. The routed
+       top of 350f82f missed setup by 11.5 ps at SS and hold by 17.4 ps at FF.
+     - the block meets 1.125 GHz at SS in its own timing; the shift-mode
+       miss is on held inputs during scan shift
    * - flat timing
      - across the hierarchy on sign-off's netlists and parasitics of 350f82f
        and c32fc25: setup -47.9 ps at SS (``u_clkrst/lane_rst_n`` to
@@ -746,8 +747,8 @@ sign-off passes.
        4 restart one core period late at SS would put its clk_half out of
        phase
    * - top clocks
-     - clock-pin slew 77.3 ps at TT on ``u_crossbar/bank_q[940]/CLK`` against
-       60 ps, one pin of 9,990 (350f82f)
+     - clock-pin slew 74.9 ps at TT on ``u_crossbar/bank_q[940]/CLK`` against
+       60 ps, one pin of 9,990 (ECO of 7a5a875)
      - none once repaired
    * - clock insertion
      - on sign-off's extraction of the routed top of 350f82f at SS
@@ -758,8 +759,10 @@ sign-off passes.
      - the clock table is not yet within its budgets (Clock insertion and
        skew)
    * - top slew
-     - 0.735 ns against 0.32 ns on the scan enables of ``u_clkrst/rst_half``
-       and ``rst_qtr``, 112 pins over at SS (350f82f)
+     - 30 pins over 0.32 ns at SS, the worst 0.397 ns at
+       ``u_regblock/wire9294/A`` (ECO of 7a5a875; 79 pins before it, and the
+       scan enables of ``u_clkrst/rst_half`` and ``rst_qtr`` at 0.735 ns on
+       the top of 350f82f)
      - none once repaired
    * - levels
      - the lane's run is SIGNOFF OPEN on its throughput goal, so the top
@@ -773,7 +776,8 @@ sign-off passes.
        scaled from the requirement
 
 The top's DRC, LVS, IR drop (1.60%), routing, crossings and register
-equivalence pass in the sign-off run of 350f82f.
+equivalence pass in the sign-off run of 350f82f. On the database after the
+ECO of 7a5a875, routing, IR, DRC and LVS have not run.
 
 Hand-off views
 --------------
@@ -782,8 +786,9 @@ Hand-off views
 (``build/flow/<level>/final.odb`` and ``final.gds``) into
 ``build/handoff/<level>``, for ``soa_lane`` and ``icterine_soa``
 (``flow/handoff.mk``, ``flow/handoff.tcl``). ``make handoff-lane`` has run on
-the lane's final database of commit c32fc25 and ``make handoff-top`` on the
-top's of commit 350f82f. Neither database is signed off. Each corner is written in an
+the lane's final database of commit c32fc25, and the top's views were written
+with the commands of ``make handoff-top`` from the top finished by the ECO of
+commit 7a5a875. Neither database is signed off. Each corner is written in an
 OpenROAD session of its own, with its log in
 ``build/flow/<level>/handoff_<corner>.log``, because a timing model written
 with several corners loaded takes the slow clock-to-output at every corner.

@@ -75,11 +75,13 @@ summary:
   over all corners and modes, runs/lane_route.rst). Its latest registers are
   318.4 ps (clk_core) and 312.7 ps (clk_half) from its clock pin at SS,
   against the plan's 300 ps.
-- top: setup -11.5 ps at SS on one endpoint, hold -17.4 ps at FF in
-  ``func`` at the SRAM write ports that the lanes drive directly, and -21.7 ps
-  at FF in ``shift``. One clock pin at 77.3 ps against 60 ps and two scan
-  enables at 0.735 ns against 0.32 ns (sign-off of 350f82f,
-  runs/top_route.rst). DRC, LVS, IR drop (1.60%) and routing pass.
+- top: on the route finished by the post-route ECO with new cells (commits
+  7cc5573 and 7a5a875, runs/top_route.rst), setup +3.5 ps at SS and
+  functional hold +7.8 ps at FF pass at every corner. Hold misses by 6.0 ps
+  at FF in ``shift`` on 7 inputs into ``u_writer``, 30 pins exceed the slew
+  limit at SS (0.397 ns worst) and one clock pin is at 74.9 ps against
+  60 ps. Routing, IR, DRC and LVS have not run on that database. On the
+  route of 350f82f, DRC, LVS, IR drop (1.60%) and routing pass.
 - clocks: on sign-off's extraction of the routed top of 350f82f the top's
   clk_core registers lie at 596.9 to 691.1 ps at SS, against 595 ps, and the
   lane pins at 342.9 to 397.3 ps against 250 ps. At FF every figure is within

@@ -212,6 +212,80 @@ repaired, and the slew check now fails on 79 pins at SS, the worst 0.394 ns at `
 and 0.386 ns at a hold buffer, against 0.32 ns. The clocks and routing checks had not ended when this
 record was written, and no DRC, LVS, flat timing or hand-off run has been made on this database.
 
+Post-route ECO with new cells
+-----------------------------
+
+.. image:: pictures/icterine_soa_eco.png
+   :width: 400
+   :alt: icterine_soa after the post-route ECO with new cells
+
+The Vt swaps of ``flow/eco.tcl`` cannot reach the hold misses above, because no top cell lies between
+a lane's output and the SRAM write port or boundary register it drives. Commit 7cc5573 adds
+``flow/eco_route.tcl`` after them. Its slow and typical sessions list drivers to upsize where a pin is
+above 95% of the slew limit at SS or a register clock pin above 54 ps at TT. Its fast session upsizes
+them, puts one kit delay cell (HB1 to HB4, RVT) beside every functional hold endpoint under 8 ps at FF,
+legalizes the new and upsized cells with every other cell locked, and routes the changed nets again
+with the fillers taken out, as the route stage does. It ran on the route of 3ba71ef above, at 12
+threads. It placed 448 delay cells, on the 257 endpoints under zero (SRAM write ports and lane boundary
+registers) and 191 more under the margin, and upsized 64 drivers.
+
+The router stopped twice on a pin without an access point (DRT-1231), each time on the scan enable of
+a boundary register on a net the ECO had not edited: ``u_boundary6/power[31]`` 10% into its first
+iteration, and ``u_boundary5/tdata[77]``, where the trial above had stopped too. Routing every net with
+a pin within 2 um of an edit as well (10,293 nets) got past the error but left 30,915 markers after the
+first iteration and 1,938 after the eighth, all but a few in the crossbar beside ``u_sb6`` (x 380 to
+440 um, y 200 to 280 um), and that run was stopped. The stage therefore routes again only the edited
+nets and the 61 scan-enable nets of the boundary registers, keeps drivers in a 10 um tile more than half
+full of cells at their size (12 of 76), and, should the router stop on DRT-1231 again, removes that
+net's wire and routes once more. It then converged in nine iterations (6,222, 767 and 551 markers after
+the first three, 55 after the sixth, none after the ninth), 36 minutes of routing in a 45-minute
+session.
+
+Nets of upsized cells in the crossbar beside ``u_sb6`` were routed again with detours. The wire from
+``u_crossbar/_14515_`` to ``_14516_`` went from 23.8 to 53.1 ps at SS, and setup fell to -32.6 ps on 52
+``u_crossbar/select`` endpoints. Commit 7a5a875 runs the three passes of ``eco.tcl`` once more after
+the ECO (stages ``eco_final_slow``, ``eco_final_fast`` and ``eco_final``), on its extraction. The setup
+pass made 194 cells faster, and no hold swap was needed. The flow's timing on sign-off's extraction:
+
+=========  =========  ====================  ====================  ====================
+clock      check      route, SS / FF (ps)   ECO route, SS / FF    second Vt pass
+=========  =========  ====================  ====================  ====================
+clk_core   setup      +3.5 / +235.9         -32.6 (52) / +234.5   +3.5 / +234.5
+clk_core   hold       +25.9 / +8.2          +26.0 / +8.2          +26.0 / +8.2
+clk_half   setup      +31.9 / +270.1        +33.0 / +287.7        +33.0 / +287.7
+clk_half   hold       +0.7 / -21.3 (258)    +27.9 / +7.8          +27.9 / +7.8
+clk_qtr    hold       +33.5 / +11.4         +33.5 / +11.4         +33.5 / +11.4
+=========  =========  ====================  ====================  ====================
+
+``signoff run signoff/icterine_soa.toml --only slack,clocks,electrical -j 4`` on that database (commit
+7a5a875, worktree build) passes 47 of the 48 slack items:
+
+=========  ==================  ==================  ==================
+mode       SS setup / hold     TT setup / hold     FF setup / hold
+=========  ==================  ==================  ==================
+func       +3.5 / +26.0        +197.9 / +14.4      +234.6 / +7.8
+shift      +2,658.5 / +20.8    +2,899.3 / +5.6     +3,033.0 / -6.0
+=========  ==================  ==================  ==================
+
+Every functional hold miss is repaired. In shift mode, 7 held inputs (``s_axis_cap_tdata[178]`` into
+``u_writer/beat_obs[82]`` the worst) miss hold by up to 6.0 ps at FF. Before the ECO, sign-off counted
+258 shift-mode misses at FF, as many as in functional mode and with the same worst endpoint. The shift
+constraints refer the held inputs to the mean scan_clk arrival. The flow's timing finds no path into
+these D pins while the case on ``scan_en`` holds, and with the case lifted it puts the worst at -4.9 ps. The slew check now fails on 30 pins at SS (79 before), the
+worst 0.397 ns at ``u_regblock/wire9294/A``, whose driver has no larger size, and the clock-pin slew of
+``u_crossbar/bank_q[940]`` fell only from 77.3 to 74.9 ps at TT, because the wire beyond the upsized
+tree buffer dominates it.
+
+The full run (``signoff run signoff/icterine_soa.toml -j 11``) on the same database passed size,
+design, placement, structure, equivalence, bench, coverage, grid, gate-level simulation, mutants,
+crossings, parasitics, corners, power, rtl, exceptions, constraints, SDC and macros, with slack, clocks
+and electrical open as above. It was stopped after 45 minutes, at 140 of 708 DRC windows, to give the
+machine to the next ECO pass, so routing, IR, DRC and LVS have not run on this database. ``make
+handoff-top`` (run by hand with the same commands, two threads) wrote the top's views from it into the
+worktree build.
+
+Not run on this database: the flat timing, the crossing and restart reports and the clock report.
+
 Release bars
 ------------
 
