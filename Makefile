@@ -193,7 +193,7 @@ $(1)/final.odb: $(1)/final.gds
 endef
 
 $(eval $(call late_stages,$(LANE),soa_lane,))
-$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/grt_hold.odb,eco_final))
+$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/grt_hold.odb,eco_patch))
 $(LANE)/eco.latency.rpt: $(LANE)/eco.odb
 
 # Before routing, the top repairs slew at the slow corner on its global routes, hold at the fast corner
@@ -207,7 +207,7 @@ $(TOP)/grt_hold.odb: $(TOP)/grt_hold.stamp
 	$(call openroad_stage,icterine_soa,grt_hold,grt_hold.tcl,slow,func)
 
 # After the Vt swaps, the top upsizes drivers for slew at SS and clock-pin slew at TT, puts delay cells
-# on the hold endpoints left at FF, and routes the changed nets again.
+# on the functional hold endpoints left at FF, and routes the changed nets again.
 $(TOP)/eco_route.stamp: $(TOP)/eco.odb flow/eco_route.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/eco_route.odb: $(TOP)/eco_route.stamp
@@ -223,6 +223,14 @@ $(TOP)/eco_final.odb: $(TOP)/eco_final.stamp
 	$(call openroad_stage,icterine_soa,eco_final_slow,eco.tcl,slow,setup)
 	$(call openroad_stage,icterine_soa,eco_final_fast,eco.tcl,fast,hold)
 	$(call openroad_stage,icterine_soa,eco_final,eco.tcl,slow,hold)
+
+# delay cells on the shift-mode hold endpoints that the first ECO pass moved
+$(TOP)/eco_patch.stamp: $(TOP)/eco_final.odb flow/eco_route.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc constraints/icterine_soa.shift.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/eco_patch.odb: $(TOP)/eco_patch.stamp
+	$(call openroad_session,icterine_soa,eco_patch_shift,eco_route.tcl,fast)
+	$(call openroad_stage,icterine_soa,eco_patch,eco_route.tcl,fast)
+	$(call openroad_session,icterine_soa,eco_patch_report,eco_route.tcl,slow)
 
 .PHONY: lane-cts lane-hold lane-grt lane-route lane-eco lane-gds top-cts top-hold top-grt top-route top-eco top-gds
 lane-cts: $(LANE)/cts.odb

@@ -2,12 +2,15 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/parasitics.tcl
 
-# Post-route ECO with new cells, the top only, one corner a session. The slow and typical sessions list
-# the drivers to upsize for signal slew at SS and clock-pin slew at TT. The fast session upsizes them,
-# puts kit delay cells on the hold endpoints that no Vt swap of eco.tcl can reach (lane outputs wired
-# straight into SRAM write ports and boundary registers), legalizes the changed cells alone, routes the
-# changed nets again and extracts. The last slow session reports on that extraction.
+# Post-route ECO with new cells, the top only, one corner a session, in two passes. In the first
+# (eco_route), the slow and typical sessions list the drivers to upsize for signal slew at SS and
+# clock-pin slew at TT, and the fast session upsizes them, puts kit delay cells on the functional hold
+# endpoints that no Vt swap of eco.tcl can reach (lane outputs wired straight into SRAM write ports and
+# boundary registers), legalizes the changed cells alone, routes the changed nets again and extracts.
+# The second (eco_patch) runs on the Vt swaps that follow and puts delay cells on the shift-mode hold
+# endpoints. A slow session reports on each pass's extraction.
 set stage $::env(STAGE)
+set pass [expr {[string match eco_patch* $stage] ? "eco_patch" : "eco_route"}]
 set db [ord::get_db]
 set block_start [clock seconds]
 proc step {label} {
@@ -15,26 +18,50 @@ proc step {label} {
   puts [format "%s: %s at %d s" $stage $label [expr {[clock seconds] - $block_start}]]
 }
 
-if {$stage eq "eco_route_report"} {
-  read_db $build_dir/eco_route.odb
+if {$stage eq "${pass}_report"} {
+  read_db $build_dir/$pass.odb
   design_ready
   set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
-  read_signoff_parasitics $build_dir/eco_route.spef
-  timing_report eco_route_report
-  report_check_types -max_slew -max_capacitance -violators > $build_dir/eco_route_report.slew.rpt
+  read_signoff_parasitics $build_dir/$pass.spef
+  timing_report ${pass}_report
+  report_check_types -max_slew -max_capacitance -violators > $build_dir/${pass}_report.slew.rpt
   exit
 }
 
-read_db $build_dir/eco.odb
+# The patch pass starts from the Vt swaps after the first pass, whose wires are those of eco_route.
+read_db $build_dir/[dict get {eco_route eco eco_patch eco_final} $pass].odb
 design_ready
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+set mode [expr {$stage eq "eco_patch_shift" ? "shift" : "func"}]
+read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
-read_signoff_parasitics $build_dir/route.spef
+read_signoff_parasitics $build_dir/[dict get {eco_route route eco_patch eco_route} $pass].spef
 step loaded
+
+# hold endpoints at FF in shift mode, for the patch pass
+# Sign-off times the held inputs into the scan flops' D pins in shift mode, which the case on scan_en
+# hides here, so the case is lifted as in grt_hold.tcl. Paths that start at scan_en or test_mode are
+# left out, because sign-off holds both constant. On the first pass of the 3ba71ef route, the mean
+# scan_clk arrival that the shift constraints refer the inputs to moved, and seven inputs into u_writer
+# missed hold by up to 6.0 ps at FF.
+set hold_margin 8.0
+if {$stage eq "eco_patch_shift"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
+  set out [open $build_dir/eco_patch_shift.hold w]
+  set kept 0
+  foreach path $paths {
+    if {[get_full_name [get_property $path startpoint]] in {scan_en test_mode}} continue
+    puts $out "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
+    incr kept
+  }
+  close $out
+  puts "eco_route: $kept hold endpoints under $hold_margin ps in shift mode"
+  exit
+}
 
 # a larger drive of the same cell
 # The same function, pins and Vt flavour, the smallest area above the cell's own, and none of the
@@ -162,7 +189,7 @@ proc tile_use {inst} {
 set tile_limit 0.5
 set changed {}
 set rerouted {}
-foreach list {eco_route_slew.upsize eco_route_clock.upsize} {
+foreach list [expr {$pass eq "eco_route" ? {eco_route_slew.upsize eco_route_clock.upsize} : {}}] {
   set source [open $build_dir/$list]
   foreach line [split [string trim [read $source]] \n] {
     if {$line eq ""} continue
@@ -187,7 +214,6 @@ puts "eco_route: [llength $changed] drivers upsized"
 # input slew, 0.36 fF load) covers the need, or two of them. This session does not time setup. On the
 # route of 3ba71ef these endpoints had at least 550 ps of setup slack at SS, against at most 95 ps for an
 # HB4 at SS, and the report session times setup at SS afterwards.
-set hold_margin 8.0
 set delay_cells {
   HB1xp67_ASAP7_75t_R 11.5
   HB2xp67_ASAP7_75t_R 18.1
@@ -205,11 +231,21 @@ proc pick_chain {need} {
   return {}
 }
 
-set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
-set endpoints [lmap path $paths { list [get_full_name [get_property $path endpoint]] [get_property $path slack] }]
+# The first pass takes the functional endpoints, the patch pass those of shift mode.
+set worst {}
+if {$pass eq "eco_route"} {
+  set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
+  foreach path $paths { dict set worst [get_full_name [get_property $path endpoint]] [get_property $path slack] }
+} else {
+  set source [open $build_dir/eco_patch_shift.hold]
+  foreach line [split [string trim [read $source]] \n] {
+    if {$line eq ""} continue
+    dict set worst [string range $line 0 [expr {[string last " " $line] - 1}]] [lindex [split $line " "] end]
+  }
+  close $source
+}
 set targets {}
-foreach endpoint $endpoints {
-  lassign $endpoint name slack
+dict for {name slack} $worst {
   set slash [string last / $name]
   if {$slash < 0} {
     puts "eco_route: left alone, a port: $name"
@@ -277,7 +313,7 @@ foreach target $targets {
   $iterm disconnect
   set input $net
   foreach cell $chain {
-    set name eco_hold_$count
+    set name [dict get {eco_route eco_hold eco_patch eco_patch_hold} $pass]_$count
     incr count
     set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
     if {$fence ne "NULL"} { $fence addInst $buffer }
@@ -356,8 +392,8 @@ set handled {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $build_dir/eco_route.drc.rpt -drc_report_iter_step 5 \
-      -output_maze $build_dir/eco_route.maze.log -verbose 1
+    detailed_route -output_drc $build_dir/$pass.drc.rpt -drc_report_iter_step 5 \
+      -output_maze $build_dir/$pass.maze.log -verbose 1
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} break
@@ -373,7 +409,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   puts "eco_route: attempt $attempt stopped on $pin, wire of [[$iterm getNet] getName] removed"
 }
-check_antennas -report_file $build_dir/eco_route.antenna.rpt
+check_antennas -report_file $build_dir/$pass.antenna.rpt
 step routed
 
 # fill
@@ -387,8 +423,8 @@ foreach net {VDD VSS} {
 }
 check_placement -verbose
 
-stage_done eco_route
-write_verilog $build_dir/eco_route.v
-signoff_parasitics $build_dir/eco_route.spef
-timing_report eco_route
+stage_done $pass
+write_verilog $build_dir/$pass.v
+signoff_parasitics $build_dir/$pass.spef
+timing_report $pass
 step done
