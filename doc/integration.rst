@@ -11,7 +11,7 @@ specification*.
 
 Both levels have been routed and run through sign-off, and neither has passed
 it (the top's latest full sign-off is of commit 350f82f, and its timing sign-off of the route finished by
-the ECO of 7a5a875). Every measured figure below therefore names the run that made it,
+the ECO of 20afdce). Every measured figure below therefore names the run that made it,
 and figures that only the final database can give are marked as such. The
 open items are listed in Open items.
 
@@ -727,14 +727,12 @@ sign-off passes.
        and the routed top of 350f82f is built on it
    * - top timing
      - on the route of 3ba71ef finished by the post-route ECO with new cells
-       of 7cc5573 and 7a5a875, setup passes at every corner (+3.5 ps at SS)
-       and hold in ``func`` at every corner (+7.8 ps at FF). Hold misses by
-       6.0 ps at FF in ``shift`` on 7 inputs into ``u_writer``
-       (``s_axis_cap_tdata[178]`` to ``u_writer/beat_obs[82]`` the worst),
+       of 7cc5573, 7a5a875 and 20afdce, every slack item passes at every
+       corner and mode (setup +3.1 ps at SS, hold +7.0 ps at FF),
        runs/top_route.rst, section Post-route ECO with new cells. The routed
        top of 350f82f missed setup by 11.5 ps at SS and hold by 17.4 ps at FF.
-     - the block meets 1.125 GHz at SS in its own timing; the shift-mode
-       miss is on held inputs during scan shift
+     - the block meets 1.125 GHz at SS in its own timing, with the lanes'
+       views; routing, IR, DRC and LVS of that database are not yet recorded
    * - flat timing
      - across the hierarchy on sign-off's netlists and parasitics of 350f82f
        and c32fc25: setup -47.9 ps at SS (``u_clkrst/lane_rst_n`` to
@@ -748,7 +746,7 @@ sign-off passes.
        phase
    * - top clocks
      - clock-pin slew 74.9 ps at TT on ``u_crossbar/bank_q[940]/CLK`` against
-       60 ps, one pin of 9,990 (ECO of 7a5a875)
+       60 ps, one pin of 9,990 (ECO of 20afdce)
      - none once repaired
    * - clock insertion
      - on sign-off's extraction of the routed top of 350f82f at SS
@@ -760,7 +758,7 @@ sign-off passes.
        skew)
    * - top slew
      - 30 pins over 0.32 ns at SS, the worst 0.397 ns at
-       ``u_regblock/wire9294/A`` (ECO of 7a5a875; 79 pins before it, and the
+       ``u_regblock/wire9294/A`` (ECO of 20afdce; 79 pins before it, and the
        scan enables of ``u_clkrst/rst_half`` and ``rst_qtr`` at 0.735 ns on
        the top of 350f82f)
      - none once repaired
@@ -777,7 +775,7 @@ sign-off passes.
 
 The top's DRC, LVS, IR drop (1.60%), routing, crossings and register
 equivalence pass in the sign-off run of 350f82f. On the database after the
-ECO of 7a5a875, routing, IR, DRC and LVS have not run.
+ECO of 20afdce, routing, IR, DRC and LVS are not yet recorded.
 
 Hand-off views
 --------------

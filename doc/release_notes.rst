@@ -76,12 +76,12 @@ summary:
   318.4 ps (clk_core) and 312.7 ps (clk_half) from its clock pin at SS,
   against the plan's 300 ps.
 - top: on the route finished by the post-route ECO with new cells (commits
-  7cc5573 and 7a5a875, runs/top_route.rst), setup +3.5 ps at SS and
-  functional hold +7.8 ps at FF pass at every corner. Hold misses by 6.0 ps
-  at FF in ``shift`` on 7 inputs into ``u_writer``, 30 pins exceed the slew
-  limit at SS (0.397 ns worst) and one clock pin is at 74.9 ps against
-  60 ps. Routing, IR, DRC and LVS have not run on that database. On the
-  route of 350f82f, DRC, LVS, IR drop (1.60%) and routing pass.
+  7cc5573, 7a5a875 and 20afdce, runs/top_route.rst), every slack item passes
+  at every corner and mode (setup +3.1 ps at SS, hold +7.0 ps at FF). 30
+  pins exceed the slew limit at SS (0.397 ns worst) and one clock pin is at
+  74.9 ps against 60 ps. Routing, IR, DRC and LVS of that database are not
+  yet recorded. On the route of 350f82f, DRC, LVS, IR drop (1.60%) and
+  routing pass.
 - clocks: on sign-off's extraction of the routed top of 350f82f the top's
   clk_core registers lie at 596.9 to 691.1 ps at SS, against 595 ps, and the
   lane pins at 342.9 to 397.3 ps against 250 ps. At FF every figure is within

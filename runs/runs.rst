@@ -36,6 +36,7 @@ top, 350f82f        signoff         -11.5     -0.01      -21.7       0          
 top, 97240a3        grt_hold        +23.3     0          +19.0
 top, 3ba71ef        route, ECO      +3.5      0          -21.3                  0
 top, 7a5a875        ECO route       +3.5      0          -6.0                   0
+top, 20afdce        ECO patch       +3.1      0          +7.0                   0
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -89,4 +90,5 @@ with the flow's timing on sign-off's extraction after the ECO; its hold column i
 
 The top row of 7a5a875 is that database after the ECO with new cells of commits 7cc5573 and 7a5a875
 (top_route.rst, section Post-route ECO with new cells), with sign-off's slack over every mode and corner
-(``--only slack,clocks,electrical``). Its hold column is the worst, in shift mode at FF.
+(``--only slack,clocks,electrical``). Its hold column is the worst, in shift mode at FF. The row of
+20afdce is the same after that commit's shift-mode patch, with the same sign-off checks.

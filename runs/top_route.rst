@@ -286,6 +286,34 @@ worktree build.
 
 Not run on this database: the flat timing, the crossing and restart reports and the clock report.
 
+Commit 20afdce adds a second pass of the stage (``eco_patch``) after ``eco_final``. A fast session in
+shift mode, with the case on ``scan_en`` and ``test_mode`` lifted as in ``grt_hold.tcl`` and the paths
+that start at those two ports left out, listed 59 endpoints under 8 ps (51 in ``u_writer``, 5 in
+``u_arbiter``, two lane scan inputs and one SRAM pin, the worst -4.9 ps). The pass put one delay cell on
+each and routed their nets and the boundary scan enables again, with 2,996 markers after the first
+iteration (530, 281 and 25 after the next three) and none after the fifth, in 53 minutes of routing at
+8 threads. The flow's timing on its extraction reads setup +3.1 ps at SS and functional hold +8.2 ps at
+FF. ``signoff run signoff/icterine_soa.toml --only slack,clocks,electrical -j 4`` on that database
+(commit 20afdce) passes every slack item:
+
+=========  ==================  ==================  ==================
+mode       SS setup / hold     TT setup / hold     FF setup / hold
+=========  ==================  ==================  ==================
+func       +3.1 / +26.0        +197.9 / +14.4      +234.6 / +8.2
+shift      +2,658.5 / +26.0    +2,899.3 / +14.4    +3,033.0 / +7.0
+=========  ==================  ==================  ==================
+
+The slack check then failed only on its pending row, which no longer covered a miss and is taken out.
+Electrical and clocks are unchanged (30 pins over the slew limit at SS, one clock pin at 74.9 ps at
+TT). ``signoff run --only drc,lvs,routing,ir -j 6`` on this database was started after it and had not
+ended when this record was written.
+
+``scripts/flat_timing.tcl`` at SS on sign-off's netlist and parasitics of this database and the lane of
+c32fc25 (commit 20afdce) gives setup -10.2 ps, still on the reset from ``u_clkrst/lane_rst_n`` to
+``u_lane4/u_ctrl/rst_n_q``, hold +6.9 ps and skew across the hierarchy 81.2 ps, against -47.9 ps,
+-17.2 ps and 76.6 ps on the route of 350f82f. The hold misses at the SRAM write ports are gone in flat
+timing too.
+
 Release bars
 ------------
 
