@@ -775,7 +775,9 @@ sign-off passes.
 
 The top's DRC, LVS, IR drop (1.60%), routing, crossings and register
 equivalence pass in the sign-off run of 350f82f. On the database after the
-ECO of 20afdce, routing, IR, DRC and LVS are not yet recorded.
+ECO of 20afdce, IR passes (worst static drop 0.81%), flat timing at FF passes
+and flat timing at SS misses setup by 10.2 ps on the reset to lane 4, and DRC
+has not run.
 
 Hand-off views
 --------------
@@ -786,7 +788,7 @@ Hand-off views
 (``flow/handoff.mk``, ``flow/handoff.tcl``). ``make handoff-lane`` has run on
 the lane's final database of commit c32fc25, and the top's views were written
 with the commands of ``make handoff-top`` from the top finished by the ECO of
-commit 7a5a875. Neither database is signed off. Each corner is written in an
+commit 20afdce. Neither database is signed off. Each corner is written in an
 OpenROAD session of its own, with its log in
 ``build/flow/<level>/handoff_<corner>.log``, because a timing model written
 with several corners loaded takes the slow clock-to-output at every corner.

@@ -305,14 +305,16 @@ shift      +2,658.5 / +26.0    +2,899.3 / +14.4    +3,033.0 / +7.0
 
 The slack check then failed only on its pending row, which no longer covered a miss and is taken out.
 Electrical and clocks are unchanged (30 pins over the slew limit at SS, one clock pin at 74.9 ps at
-TT). ``signoff run --only drc,lvs,routing,ir -j 6`` on this database was started after it and had not
-ended when this record was written.
+TT). ``signoff run --only drc,lvs,routing,ir -j 6`` on this database passed IR (worst static drop
+0.79% on VDD and 0.81% on VSS) and was stopped at 51 of 708 DRC windows, 40 minutes in, because the
+deck would not have ended within the session. DRC has therefore not run on this database.
 
 ``scripts/flat_timing.tcl`` at SS on sign-off's netlist and parasitics of this database and the lane of
 c32fc25 (commit 20afdce) gives setup -10.2 ps, still on the reset from ``u_clkrst/lane_rst_n`` to
 ``u_lane4/u_ctrl/rst_n_q``, hold +6.9 ps and skew across the hierarchy 81.2 ps, against -47.9 ps,
 -17.2 ps and 76.6 ps on the route of 350f82f. The hold misses at the SRAM write ports are gone in flat
-timing too.
+timing too. At FF it passes, with setup +234.5 ps, hold +4.1 ps and skew 51.9 ps. The top's hand-off
+views were written again from this database with the commands of ``make handoff-top``.
 
 Release bars
 ------------
