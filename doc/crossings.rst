@@ -232,9 +232,9 @@ Results on the routed top of 350f82f
 
 Both reports ran at commit 22d249d on sign-off's netlists and SPEF of the
 routed top of commit 350f82f and the lane of c32fc25, the databases of the
-hand-off views. Neither level is signed off. The excerpts are in
-``runs/crossings``. The crossing report took about 12 minutes and 13 GB a
-corner, the restart report about 12 minutes.
+hand-off views at the time. Neither level is signed off. The excerpts in
+``runs/crossings`` are now those of the next section. The crossing report took
+about 12 minutes and 13 GB a corner, the restart report about 12 minutes.
 
 Classes
 ~~~~~~~
@@ -409,3 +409,76 @@ flat timing check, which fails on it. Every other stage meets setup and hold
 at both corners, and the restart registers' clocks lie within 75.2 ps of each
 other, inside the skew budget of 100 ps.
 
+Results on the top after the post-route ECO of 20afdce
+------------------------------------------------------
+
+Both reports ran again, at commit c52d990, on sign-off's netlist and SPEF of
+the top routed with the flow of 3ba71ef and finished by the post-route ECO
+with new cells of commits 7cc5573, 7a5a875 and 20afdce, and on the lane of
+c32fc25. These are the databases of the present hand-off views, and neither
+is signed off. The excerpts are in ``runs/crossings``.
+
+Both corners pass. Every class that must have paths has them, the four
+``across`` classes are empty, and no slack is below zero. The hold misses of
+the ``half_half_laneN_top`` classes at the SRAM write ports are gone. Slack in
+ps over all classes, and the restart stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - SS
+     - FF
+   * - worst crossing setup (``core_half_top``)
+     - +79.6
+     - +290.0
+   * - worst crossing hold
+     - +19.0 (lane 6 to top)
+     - +4.1 (lane 2 to top)
+   * - ``div_start`` stages, setup (lane 4 the worst)
+     - +25.5
+     - +294.1
+   * - ``div_start`` stages, hold
+     - +34.8
+     - +17.2
+   * - restart register clock spread
+     - 79.1
+     - 41.1
+
+The crossing-register skew of each lane, in ps, is within the 100 ps budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 10 10 10
+
+   * - corner
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - lane 4
+     - lane 5
+     - lane 6
+     - lane 7
+   * - SS
+     - 77.4
+     - 49.3
+     - 48.7
+     - 53.4
+     - 59.0
+     - 54.0
+     - 32.3
+     - 57.3
+   * - FF
+     - 44.3
+     - 25.5
+     - 22.5
+     - 27.6
+     - 25.8
+     - 28.9
+     - 15.9
+     - 30.4
+
+Each lane's figure at SS is 12 to 17 ps above that of the routed top of
+350f82f, which is a different route. The cause has not been traced.

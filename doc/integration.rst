@@ -411,11 +411,12 @@ restart under the same rule. A gate-level simulation of the routed netlists
 the new phase on edge E + 4 after each of seven pulses. The timing of the
 distribution to the nine restart registers is reported by ``make
 div-start-report`` on sign-off's netlists and parasitics (*Icterine-SOA synchronous crossings*,
-section Divider restart timing). On the routed top of 350f82f every stage
-meets setup and hold at FF, and at SS every stage but one: the stage from
-``u_clkrst/lane_div_start`` to ``u_lane4/u_div/start_q`` misses setup by
-1.7 ps. The clock arrivals at the nine restart registers lie within 75.2 ps of
-each other at SS and 41.2 ps at FF.
+section Divider restart timing). On the top after the post-route ECO of
+20afdce every stage meets setup and hold at both corners, the stage to
+``u_lane4/u_div/start_q`` with the least setup slack (+25.5 ps at SS). The
+clock arrivals at the nine restart registers lie within 79.1 ps of each other
+at SS and 41.1 ps at FF. On the routed top of 350f82f that stage had missed
+setup by 1.7 ps at SS.
 
 Reset and start sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -734,16 +735,13 @@ sign-off passes.
      - the block meets 1.125 GHz at SS in its own timing, with the lanes'
        views; routing, IR, DRC and LVS of that database are not yet recorded
    * - flat timing
-     - across the hierarchy on sign-off's netlists and parasitics of 350f82f
-       and c32fc25: setup -47.9 ps at SS (``u_clkrst/lane_rst_n`` to
-       ``u_lane4/u_ctrl/rst_n_q``) and +221.4 ps at FF, hold -17.2 ps at SS
-       and -20.3 ps at FF (lane ``sb_wdata`` registers into the SRAM write
-       ports of ``u_sb4`` to ``u_sb6``), skew across the hierarchy 76.6 ps at
-       SS and 51.9 ps at FF. The ``div_start`` stage to ``u_lane4`` misses
-       setup by 1.7 ps at SS (*Icterine-SOA synchronous crossings*).
-     - the same misses as the top's own run, seen through the lanes; a lane
-       4 restart one core period late at SS would put its clk_half out of
-       phase
+     - across the hierarchy on sign-off's netlists and parasitics of the top
+       after the ECO of 20afdce and the lane of c32fc25: setup -10.2 ps at SS
+       (``u_clkrst/lane_rst_n`` to ``u_lane4/u_ctrl/rst_n_q``) and +234.5 ps
+       at FF, hold +6.9 ps at SS and +4.1 ps at FF, skew across the hierarchy
+       81.2 ps at SS and 51.9 ps at FF. Every ``div_start`` stage meets setup
+       and hold (*Icterine-SOA synchronous crossings*).
+     - a reset release to lane 4 one core period late at SS
    * - top clocks
      - clock-pin slew 74.9 ps at TT on ``u_crossbar/bank_q[940]/CLK`` against
        60 ps, one pin of 9,990 (ECO of 20afdce)

@@ -87,13 +87,14 @@ summary:
   lane pins at 342.9 to 397.3 ps against 250 ps. At FF every figure is within
   its budget but the lane pins' plan (*Icterine-SOA integration notes*,
   section Clock insertion and skew).
-- flat timing across the hierarchy: setup -47.9 ps at SS and +221.4 ps at FF,
-  hold -17.2 ps at SS and -20.3 ps at FF at the SRAM write ports that the
-  lanes drive, skew 76.6 and 51.9 ps.
+- flat timing across the hierarchy, on the top after the ECO of 20afdce:
+  setup -10.2 ps at SS on the reset to lane 4 and +234.5 ps at FF, hold
+  +6.9 ps at SS and +4.1 ps at FF, skew 81.2 and 51.9 ps.
 - crossings: every synchronous crossing class is timed, none is cut by an
-  exception, and each lane's crossing registers are within 62.6 ps of the
-  top's clk_half at SS and 31.0 ps at FF. The ``div_start`` stage to lane 4
-  misses setup by 1.7 ps at SS (*Icterine-SOA synchronous crossings*).
+  exception and none has negative slack, each lane's crossing registers are
+  within 77.4 ps of the top's clk_half at SS and 44.3 ps at FF, and every
+  ``div_start`` stage meets setup and hold (*Icterine-SOA synchronous
+  crossings*).
 - throughput: one capture per 328 core cycles against 318.75, and 2,628 core
   cycles a lane against 2,550 (bench on 14ed3aa, runs/throughput.rst).
 - mutants: ``signoff run --release`` on the lane (commit 44b051b) fails its
