@@ -733,7 +733,7 @@ sign-off passes.
        runs/top_route.rst, section Post-route ECO with new cells. The routed
        top of 350f82f missed setup by 11.5 ps at SS and hold by 17.4 ps at FF.
      - the block meets 1.125 GHz at SS in its own timing, with the lanes'
-       views; routing, IR, DRC and LVS of that database are not yet recorded
+       views; its IR, LVS and routing pass, and its DRC has not run
    * - flat timing
      - across the hierarchy on sign-off's netlists and parasitics of the top
        after the ECO of 20afdce and the lane of c32fc25: setup -10.2 ps at SS
@@ -773,7 +773,7 @@ sign-off passes.
 
 The top's DRC, LVS, IR drop (1.60%), routing, crossings and register
 equivalence pass in the sign-off run of 350f82f. On the database after the
-ECO of 20afdce, IR passes (worst static drop 0.81%), flat timing at FF passes
+ECO of 20afdce, IR (worst static drop 0.81%), LVS and routing pass, flat timing at FF passes
 and flat timing at SS misses setup by 10.2 ps on the reset to lane 4, and DRC
 has not run.
 

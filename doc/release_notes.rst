@@ -79,8 +79,8 @@ summary:
   7cc5573, 7a5a875 and 20afdce, runs/top_route.rst), every slack item passes
   at every corner and mode (setup +3.1 ps at SS, hold +7.0 ps at FF). 30
   pins exceed the slew limit at SS (0.397 ns worst) and one clock pin is at
-  74.9 ps against 60 ps. Routing, IR, DRC and LVS of that database are not
-  yet recorded. On the route of 350f82f, DRC, LVS, IR drop (1.60%) and
+  74.9 ps against 60 ps. IR, LVS and routing pass on that database, and DRC
+  has not run on it. On the route of 350f82f, DRC, LVS, IR drop (1.60%) and
   routing pass.
 - clocks: on sign-off's extraction of the routed top of 350f82f the top's
   clk_core registers lie at 596.9 to 691.1 ps at SS, against 595 ps, and the

@@ -308,6 +308,8 @@ Electrical and clocks are unchanged (30 pins over the slew limit at SS, one cloc
 TT). ``signoff run --only drc,lvs,routing,ir -j 6`` on this database passed IR (worst static drop
 0.79% on VDD and 0.81% on VSS) and was stopped at 51 of 708 DRC windows, 40 minutes in, because the
 deck would not have ended within the session. DRC has therefore not run on this database.
+``signoff run --only lvs,routing -j 8`` then passed both checks on it (LVS 1,260 s, routing 2,342 s,
+2.176 m of wire).
 
 ``scripts/flat_timing.tcl`` at SS on sign-off's netlist and parasitics of this database and the lane of
 c32fc25 (commit 20afdce) gives setup -10.2 ps, still on the reset from ``u_clkrst/lane_rst_n`` to
