@@ -315,7 +315,9 @@ deck would not have ended within the session. DRC has therefore not run on this 
 c32fc25 (commit 20afdce) gives setup -10.2 ps, still on the reset from ``u_clkrst/lane_rst_n`` to
 ``u_lane4/u_ctrl/rst_n_q``, hold +6.9 ps and skew across the hierarchy 81.2 ps, against -47.9 ps,
 -17.2 ps and 76.6 ps on the route of 350f82f. The hold misses at the SRAM write ports are gone in flat
-timing too. At FF it passes, with setup +234.5 ps, hold +4.1 ps and skew 51.9 ps. The top's hand-off
+timing too. At FF it passes, with setup +234.5 ps, hold +4.1 ps and skew 51.9 ps. The clock report
+(``scripts/clock_report.tcl``, top only) puts the top's clk_core registers at 595.6 to 690.9 ps and the
+lane pins at 340.9 to 395.0 ps at SS, close to the route of 350f82f, and passes at FF. The top's hand-off
 views were written again from this database with the commands of ``make handoff-top``.
 
 Release bars
