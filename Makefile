@@ -272,7 +272,7 @@ FORCE:
 # continuous integration
 # Each sign-off run gets its own folder, because a run empties its folder first.
 SIGNOFF_OUT := build/signoff
-.PHONY: ci ci-model ci-function ci-fourstate ci-flow ci-early
+.PHONY: ci ci-model ci-function ci-fourstate ci-flow ci-early floorplan-report-bad
 
 ci: ci-model ci-function ci-fourstate ci-flow ci-early
 
@@ -286,7 +286,14 @@ ci-function:
 ci-fourstate:
 	tests/fourstate/run.sh
 
-ci-flow: lane-place lane-check lane-check-bad
+ci-flow: lane-place lane-check lane-check-bad floorplan-report-bad
+
+# The placed lane with every logic cell swapped to SLVT, on which the SLVT check must fail.
+floorplan-report-bad: $(LANE)/place.odb
+	@mkdir -p $(CHECKS)
+	cd $(PROJECT_ROOT) && DESIGN=$(LANE)/place.odb OUT=$(CHECKS)/all_slvt.odb $(OPENROAD) tests/cases/all_slvt.tcl > $(CHECKS)/all_slvt.log 2>&1
+	! DESIGN=$(CHECKS)/all_slvt.odb $(OPENROAD) scripts/floorplan_report.tcl > $(CHECKS)/bad_slvt.rpt 2>&1
+	grep -E '^FAIL SLVT' $(CHECKS)/bad_slvt.rpt
 
 ci-early: lane-place top-synth
 	$(MAKE) lane-views VIEW_STAGE=place
@@ -329,11 +336,11 @@ signoff-top: $(TOP)/final.gds
 CHECKS := build/checks
 STA = sta -no_splash -exit
 SUMMARY = grep -E '^(FIGURE [a-z_]+_(ps|pct|um|total|srams) |PASS|FAIL|Error)'
-.PHONY: own-checks own-checks-bad flat-timing clock-report floorplan-report hold-buffers
+.PHONY: own-checks own-checks-bad flat-timing clock-report floorplan-report floorplan-check hold-buffers
 
 own-checks:
 	@status=0; \
-	for check in flat-timing clock-report floorplan-report hold-buffers; do \
+	for check in flat-timing clock-report floorplan-report floorplan-check hold-buffers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -372,6 +379,16 @@ floorplan-report:
 	  report=$(CHECKS)/floorplan_$$(basename $$(dirname $$design))_$$(basename $$design .odb).rpt; \
 	  DESIGN=$$design $(OPENROAD) scripts/floorplan_report.tcl > $$report 2>&1 || status=1; \
 	  $(SUMMARY) $$report; \
+	done; \
+	exit $$status
+
+# the top's placed and final databases held to the floorplan and scan targets
+floorplan-check:
+	@mkdir -p $(CHECKS); status=0; \
+	for design in $(TOP)/place.odb $(TOP)/final.odb; do \
+	  report=$(CHECKS)/check_floorplan_icterine_soa_$$(basename $$design .odb).rpt; \
+	  LEVEL=icterine_soa DESIGN=$$design $(OPENROAD) scripts/check_floorplan.tcl > $$report 2>&1 || status=1; \
+	  grep -E '^(FAIL|check_floorplan)' $$report || { echo "floorplan-check: no verdict in $$report"; status=1; }; \
 	done; \
 	exit $$status
 

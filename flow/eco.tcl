@@ -75,7 +75,12 @@ proc write_cell_slacks {} {
 set slow_slack {}
 if {$corner eq "fast"} {
   set source [open $slack_file]
-  foreach line [split [string trim [read $source]] \n] { dict set slow_slack [lindex $line 0] [lindex $line 1] }
+  # A line is split at its last space and not read as a Tcl list, which would take the backslashes out of
+  # an escaped name such as u_fetch/rdata_prev\[0\] and miss it in the database.
+  foreach line [split [string trim [read $source]] \n] {
+    if {![regexp {^(\S+) (\S+)$} $line -> name slack]} { error "eco: unparsed line in $slack_file: $line" }
+    dict set slow_slack $name $slack
+  }
   close $source
 }
 proc setup_room {inst} {
@@ -85,9 +90,23 @@ proc setup_room {inst} {
   return ""
 }
 
+# A swap to SLVT is taken only while the level's SLVT share stays within slvt_max (flow/levels.tcl).
+proc make_faster {inst} {
+  global slvt_room
+  set faster [twin $inst -1]
+  if {$faster eq "NULL"} { return 0 }
+  if {[string match *_SL [$faster getName]]} {
+    if {$slvt_room <= 0} { return 0 }
+    incr slvt_room -1
+  }
+  $inst swapMaster $faster
+  return 1
+}
+
 # slew and capacitance
 # A driver is made one flavour faster at a time, which lowers its output transition.
 if {$::env(MODE) eq "setup"} {
+  set slvt_room [slvt_room]
   for {set round 0} {$round < 3} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -105,8 +124,7 @@ if {$::env(MODE) eq "setup"} {
     if {![llength $drivers]} break
     set swapped 0
     foreach inst $drivers {
-      set faster [twin $inst -1]
-      if {$faster ne "NULL"} { $inst swapMaster $faster; incr swapped }
+      incr swapped [make_faster $inst]
     }
     puts "eco: round $round, [llength $drivers] drivers of slew or load violations, $swapped made faster"
     if {!$swapped} break
@@ -128,9 +146,7 @@ if {$::env(MODE) eq "setup"} {
     foreach path $paths {
       foreach inst [path_cells $path] {
         if {[dict exists $made_faster [$inst getName]] && [dict get $made_faster [$inst getName]] >= 2} continue
-        set faster [twin $inst -1]
-        if {$faster eq "NULL"} continue
-        $inst swapMaster $faster
+        if {![make_faster $inst]} continue
         dict incr made_faster [$inst getName]
         incr swapped
       }

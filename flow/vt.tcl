@@ -29,6 +29,12 @@ proc slvt_share {} {
   return [list $slvt $logic]
 }
 
+# SLVT cells that may still be added before the share reaches the level's slvt_max
+proc slvt_room {} {
+  lassign [slvt_share] slvt logic
+  return [expr {int(floor([dict get $::levels $::level slvt_max] * $logic)) - $slvt}]
+}
+
 proc recover_vt {margin steps floor} {
   set db [ord::get_db]
   set block [ord::get_db_block]

@@ -8,12 +8,14 @@ read_db $design
 set block [ord::get_db_block]
 set level [$block getName]
 if {$level ni {soa_lane icterine_soa}} { error "floorplan_report: unknown level $level" }
+source flow/levels.tcl
+set targets [dict get $levels $level]
 proc um {value} { return [ord::dbu_to_microns $value] }
 set failures 0
 
 # cell census
-# Every standard cell counts toward the SLVT share, taps, fillers, decaps and ties included. The share of
-# the cells with logic function (taps, fillers and decaps left out) is printed beside it. Macros, the SRAMs
+# The SLVT share is judged over the cells with logic function, taps, fillers and decaps left out, as the
+# flow's Vt rounds count it. The share over every standard cell is printed beside it. Macros, the SRAMs
 # and lanes at the top, are not the level's cells.
 set cells 0
 set slvt 0
@@ -41,8 +43,9 @@ set logic_share [expr {100.0 * ($slvt - $physical_slvt) / ($cells - $physical)}]
 puts "floorplan_report: $cells cells, $slvt SLVT, $physical taps, fillers and decaps"
 puts [format "FIGURE floorplan_${level}_slvt_pct %.2f" $share]
 puts [format "FIGURE floorplan_${level}_slvt_logic_pct %.2f" $logic_share]
-if {$share > 28.0} {
-  puts [format "FAIL SLVT share %.2f%% over 28%%" $share]
+set slvt_max [expr {100.0 * [dict get $targets slvt_max]}]
+if {$logic_share > $slvt_max} {
+  puts [format "FAIL SLVT share of logic cells %.2f%% over %.0f%%" $logic_share $slvt_max]
   incr failures
 }
 
@@ -53,8 +56,9 @@ if {$level eq "soa_lane"} {
   set core [$block getCoreArea]
   set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
   puts [format "FIGURE floorplan_lane_utilization_pct %.2f" $utilization]
-  if {$utilization < 61.0} {
-    puts [format "FAIL lane utilization %.2f%% under the 62%% target" $utilization]
+  set target [expr {100.0 * [dict get $targets utilization]}]
+  if {$utilization < $target} {
+    puts [format "FAIL lane utilization %.2f%% under the %.0f%% target" $utilization $target]
     incr failures
   }
 }
@@ -81,8 +85,9 @@ if {$level eq "icterine_soa"} {
     }
   }
   puts [format "FIGURE floorplan_channel_max_um %.3f" $widest]
-  if {$widest > 10.0} {
-    puts [format "FAIL lane channel of %.3f um over 10 um" $widest]
+  set channel [dict get $targets lane_channel]
+  if {$widest > $channel} {
+    puts [format "FAIL lane channel of %.3f um over %.1f um" $widest $channel]
     incr failures
   }
 }

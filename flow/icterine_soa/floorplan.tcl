@@ -107,7 +107,8 @@ set tbl_x [expr {round($tbl_x / 0.054) * 0.054}]
 place_macro -macro_name u_tbl/u_ram -location [list $tbl_x [expr {$south_ram_y + $ram_height - $tbl_height}]] -orientation R0
 
 # rows around the macros
-cut_rows -halo_width_x 1.08 -halo_width_y 0.54
+lassign [dict get $levels icterine_soa halo] halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # lane channels
 # The channels between lanes carry only wires, so their row segments are removed before the taps go in.
