@@ -434,8 +434,8 @@ lanes one clk_qtr period later. The chip brings the block up as follows:
 4. Set ``INT_ENABLE`` and ``HOLD`` as needed, and set ``CTRL.enable`` to
    accept captures.
 
-An APB access to a family register in the first few pclk cycles after
-``rst_n`` is released can complete with ``apb_pslverr`` high and no effect,
+An APB access to a family register shortly after ``rst_n`` is released can
+complete with ``apb_pslverr`` high and no effect,
 and software repeats it (*Icterine-SOA interface*, section First access after
 each reset).
 
@@ -762,11 +762,11 @@ sign-off passes.
        cannot pass its levels check
      - follows the lane row
    * - throughput goals
-     - ``capture_interval_cycles`` 328 against 318.75 and
+     - ``capture_interval_cycles`` 328.5 against 318.75 and
        ``lane_capture_cycles`` 2,628 against 2,550 core cycles (bench on
        14ed3aa, runs/throughput.rst); a schedule that meets both (2,536 and
        317) is held out of the design until its lane closes
-     - the block aligns one capture per 328 core cycles, not the 318.75
+     - the block aligns one capture per 328.5 core cycles, not the 318.75
        scaled from the requirement
 
 On the database of the fourth ECO pass, sign-off's DRC, LVS, IR drop

@@ -232,8 +232,14 @@ the following holds:
 - the family is in reset,
 - ``CTRL.enable`` is 0,
 - no capture bank is free,
-- two discarded captures are still waiting to be counted (this lasts at most a
-  few clk_half cycles).
+- two discarded captures are still waiting to be counted (this lasts at most
+  one clk_qtr cycle, two clk_half cycles, after the ``tlast`` of the second).
+
+``tready`` rises at most two clk_qtr cycles and one clk_half cycle after a
+``CTRL.enable`` write of 1 has completed, and at most two clk_half cycles after
+the last beat of a packet that frees a bank has left on ``m_axis_aln``, when
+nothing else holds it low. Under output backpressure the bank is freed, and
+``tready`` can rise, before that beat leaves.
 
 The writer starts again at word 0 after every ``tlast``. A capture whose
 ``tlast`` comes before beat 128 is discarded. A capture that reaches beat 128
@@ -259,13 +265,43 @@ APB
 The register block is an APB3 slave without ``pstrb`` and ``pprot``. Each
 transfer moves a whole 32-bit register. A transfer takes effect once, in its
 access phase (``apb_psel`` and ``apb_penable`` high), and a setup phase alone
-has no effect. A register in the pclk domain is decoded in the setup phase
-and completes without wait states. A register marked family in the map is
-read or written through a request and acknowledge handshake into clk_qtr,
-which starts in the access phase, and ``apb_pready`` stays low until the
-acknowledge returns. The number of wait
-states of a family access depends on the phase of the two clocks and on the
-regression engine's use of ``TBL``. The testbench must not rely on it.
+has no effect. A register in the pclk domain, or an address that is not
+listed, is decoded in the setup phase and completes without wait states,
+except that an access that follows a family access gets up to three wait
+states while the handshake returns to idle. A register marked family in the
+map is read or written through a request and acknowledge handshake into
+clk_qtr, which starts in the access phase, and ``apb_pready`` stays low until
+the acknowledge returns. The family answers within the clk_qtr cycles below,
+counted from the first clock edge of the access phase, and the acknowledge
+then takes up to three pclk cycles to complete the access. The exact number of
+wait states depends on the phase of the two clocks, on the regression engine's
+use of ``TBL`` and on a ``COMMIT`` copy in progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - access
+     - family answers within
+     - wait states at 100 MHz pclk, at most
+   * - pclk register, address not listed
+     -
+     - 0, or 3 after a family access
+   * - family register other than ``TBL_LO`` and ``COMMIT``
+     - 3 clk_qtr cycles
+     - 5, or 7 after a family access
+   * - ``TBL_LO``
+     - 22 clk_qtr cycles (the engine's 16 correction cycles)
+     - 11, or 13 after a family access
+   * - ``COMMIT``
+     - 58 clk_qtr cycles (the rest of a regression job and the 16-cycle copy)
+     - 24, or 26 after a family access
+   * - family register or ``TBL_LO`` while the family is in reset
+     -
+     - 1, with ``apb_pslverr`` high
+
+A family access made after ``presetn`` can also wait for a ``COMMIT`` copy
+that the reset left running (see A reset in mid-transfer).
 ``apb_pslverr`` is high only for a family access that is refused because the
 family is in reset, or has left it so recently that the register block has
 not yet seen the release (see First access after each reset). A refused access
@@ -276,7 +312,8 @@ Register map
 
 Only the addresses listed below respond. Any other address, including one
 whose two low bits are not zero, reads 0, ignores writes and completes with
-``apb_pslverr`` low. A write to a read-only register is ignored and completes
+``apb_pslverr`` low, with the wait states of a pclk register. Bits that a
+register does not list read 0 and ignore writes. A write to a read-only register is ignored and completes
 with ``apb_pslverr`` low. A write to a read-only family register still takes
 the handshake, and a write to ``TBL_LO`` does not read ``TBL``. Reset values
 are those after the reset of the register's domain (``presetn`` for pclk,
@@ -346,8 +383,9 @@ are those after the reset of the register's domain (``presetn`` for pclk,
      - pclk
      - unknown until written
      - A write gives bits 31:0 of the next staging entry, held until
-       ``STAGE_HI`` is written. A read returns bits 31:0 of staging entry
-       ``STAGE_IDX``.
+       ``STAGE_HI`` is written. The held value serves every later
+       ``STAGE_HI`` write until ``STAGE_LO`` is written again. A read returns
+       bits 31:0 of staging entry ``STAGE_IDX``.
    * - 0x028
      - ``STAGE_HI``
      - RW
@@ -401,11 +439,14 @@ are those after the reset of the register's domain (``presetn`` for pclk,
        amplitude), unsigned Q2.14
 
 ``irq`` is the OR of ``INT_STATUS & INT_ENABLE``, registered on pclk. It
-follows a change of either register one pclk cycle later. An event that sets
-an ``INT_STATUS`` bit in the cycle in which software clears it leaves the bit
-set. Events that arrive while an earlier event of the same kind is still
-crossing into pclk set the bit once, while ``STATUS`` counts all packets and
-discarded captures.
+follows a change of either register one pclk cycle later. packet_done and
+cap_error are set at most 2 clk_qtr cycles and 3 pclk cycles after the last
+beat of the packet has left or the ``tlast`` of the discarded capture was
+taken. An event that sets an ``INT_STATUS`` bit in the cycle in which software
+clears it leaves the bit set. Events that arrive while an earlier event of the
+same kind is still crossing into pclk set the bit once more when that crossing
+ends, at most 8 clk_qtr cycles and 9 pclk cycles after them, while ``STATUS``
+counts all packets and discarded captures.
 
 The staging buffer (16 entries of 64 bits) has no reset. An entry reads an
 unknown value until it has been written. ``TBL`` has no reset either. A port's
@@ -567,8 +608,8 @@ reset has its first beat taken on the first clk_half edge at which
 goes into ``CB0`` and lane 0. An APB family access that starts before the
 register block has seen the end of the family reset completes with
 ``apb_pslverr`` high and no effect. The register block sees the release
-through a two-flop synchroniser on pclk, and the window ends a few pclk cycles
-after the family leaves reset. A later access completes normally. Either
+through a two-flop synchroniser on pclk, and the window ends at most 8 clk_qtr
+cycles and 3 pclk cycles after ``rst_n`` rises. A later access completes normally. Either
 outcome is allowed for an access in the first cycle after the reset, and no
 access hangs.
 

@@ -94,7 +94,7 @@ summary:
   within 78.1 ps of the top's clk_half at SS and 44.9 ps at FF, and every
   ``div_start`` stage meets setup and hold (*Icterine-SOA synchronous
   crossings*).
-- throughput: one capture per 328 core cycles against 318.75, and 2,628 core
+- throughput: one capture per 328.5 core cycles against 318.75, and 2,628 core
   cycles a lane against 2,550 (bench on 14ed3aa, runs/throughput.rst).
 - mutants: ``signoff run --release`` on the lane (commit 44b051b) fails its
   mutant bar with 25 of 30 caught (83.3% against 85%) by the lane's own bench,

@@ -456,11 +456,11 @@ port accepts a transfer while the logic behind it is in reset.
      - keep running
 
 While the family is in reset, an APB access to a family register or to ``TBL``
-completes at once with ``apb_pslverr`` high, and the pclk registers keep
-working. The register block sees the family's reset through a two-flop
-synchroniser on pclk, so an access in the first few pclk cycles after the
-family leaves reset can still complete with ``apb_pslverr`` high and no
-effect. While ``presetn`` is low the register block ignores ``apb_psel`` and
+completes after one wait state with ``apb_pslverr`` high, and the pclk
+registers keep working. The register block sees the family's reset through a
+two-flop synchroniser on pclk, so an access shortly after the family leaves
+reset can still complete with ``apb_pslverr`` high and no effect
+(*Icterine-SOA interface*, section First access after each reset). While ``presetn`` is low the register block ignores ``apb_psel`` and
 holds ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` low. The
 outcome of a reset that arrives in the middle of a transfer is given in
 *Icterine-SOA interface*, section Where requests meet.
@@ -562,10 +562,13 @@ reference reads in the cycle after the last synthesized word has been written.
 The lane harness (``tests/unit/lane/run.sh`` on commit 6a89573), whose
 stand-in for the engine gives the 16th correction 240 core cycles after the
 sums are complete, measures the cycles from ``seq_start`` to the last beat
-below. With the engine's 200 cycles in place of the stand-in's 240, the lane
-needs 2,602 cycles at 3 taps, 52 cycles over the scaled limit of 2,550.
-Eight lanes then offer one capture per about 325 cycles against the scaled
-318.75.
+below. With the engine's 200 cycles in place of the stand-in's 240, the steps
+above add up to 2,602 cycles at 3 taps. The lane measured in the top
+testbench takes 2,614 cycles (section Targets), in steps of 1,602 for the
+analysis, 8 waiting for the engine, 202 for the regression, 564 for the
+synthesis and 238 for the packet. That
+is 64 cycles over the scaled limit of 2,550, and eight lanes offer one capture
+per 328.5 cycles against the scaled 318.75.
 
 .. list-table::
    :header-rows: 1
@@ -1025,12 +1028,12 @@ Targets
      - limit
      - measured by
    * - interval between aligned packets, sustained run
-     - 425 core cycles (stated for 4 taps, scales with ``TAPS``, kept at 3)
+     - 318.75 core cycles
      - ``FIGURE capture_interval_cycles`` of the bench run ``workload``
    * - lane cycles from ``seq_start`` to the last beat
-     - 3,400 core cycles (stated for 4 taps, scales with ``TAPS``, kept at 3)
-     - the lane testbench, and ``FIGURE lane_capture_cycles`` of the runs
-       ``workload`` and ``burst``, which bounds it from above
+     - 2,550 core cycles
+     - ``FIGURE lane_capture_cycles`` of the bench run ``workload``, which
+       bounds it from above
    * - delay error on the reference model's channels
      - 62.5 thousandths of a sample (1/16)
      - ``FIGURE delay_error_msamples`` of the run ``accuracy``
@@ -1060,13 +1063,26 @@ Targets
 The reference model's channels span delays of -4 to +4 samples in steps of
 half a sample, gains of -6 to +6 dB, any carrier phase and an SNR of 40 dB.
 
-The bench figures measured so far are below (``signoff run
-signoff/icterine_soa.toml --only lock,design,bench -j 2`` on commit a6df155,
-3 taps). The workload run offers captures back to back at the full input
-rate, so the measured interval is the block's own rate.
-``lane_capture_cycles`` in the top testbench counts from a capture's last
-input beat to its packet's last beat. It includes the wait for a lane and for
-``seq_start``, so it bounds the lane's own count from above.
+The two cycle limits are stated for 4 taps (425 and 3,400 core cycles) and
+scale with ``TAPS``. The bench figures measured so far are below (``signoff
+run signoff/icterine_soa.toml --only lock,design,bench -j 2`` on commit
+a6df155, 3 taps). The workload run offers captures back to back at the full
+input rate, so the measured interval is the block's own rate.
+
+``FIGURE lane_capture_cycles`` of the bench, which the lane's goal judges,
+counts over the captures that found a lane free the most core cycles from the
+acceptance of a capture's ``tlast`` to its packet's last beat on
+``m_axis_aln``. It includes the cycles to ``seq_start``, so it bounds the
+lane's own count from above. Built with ``SOA_PROBES``, as for the coverage
+and mutant runs, the bench counts from ``seq_start`` to the last beat at the
+lane's pins instead, and the lane testbench counts the same with its own
+stand-in for the regression engine. A lone capture on an idle block takes
+2,614 core cycles at the lane's pins and 2,628 or 2,630 at the ports, because
+``seq_start`` follows the acceptance of ``tlast`` by 14 or 16 cycles depending
+on its clk_qtr phase
+(``signoff run signoff/icterine_soa.toml --only coverage`` on commit ff36258,
+run ``workload``, which gives 2,614 for every capture with probes and 2,628
+without).
 
 .. list-table::
    :header-rows: 1
@@ -1078,11 +1094,11 @@ input beat to its packet's last beat. It includes the wait for a lane and for
      - measured
    * - ``capture_interval_cycles``
      - ``workload``
-     - 318.75 (425 at 4 taps)
-     - 328
-   * - ``lane_capture_cycles``
+     - 318.75
+     - 328.5
+   * - ``lane_capture_cycles``, at the ports
      - ``workload``
-     - 2,550 (3,400 at 4 taps)
+     -
      - 2,628
    * - ``delay_error_msamples``
      - ``accuracy``
