@@ -373,9 +373,10 @@ clock-report:
 	done; \
 	exit $$status
 
+# utilization and SLVT share on the final databases, after repair and the Vt rounds
 floorplan-report:
 	@mkdir -p $(CHECKS); status=0; \
-	for design in $(LANE)/floorplan.odb $(LANE)/final.odb $(TOP)/final.odb; do \
+	for design in $(LANE)/final.odb $(TOP)/final.odb; do \
 	  report=$(CHECKS)/floorplan_$$(basename $$(dirname $$design))_$$(basename $$design .odb).rpt; \
 	  DESIGN=$$design $(OPENROAD) scripts/floorplan_report.tcl > $$report 2>&1 || status=1; \
 	  $(SUMMARY) $$report; \
