@@ -430,7 +430,10 @@ lanes one clk_qtr period later. The chip brings the block up as follows:
 1. Start ``clk_core`` and ``pclk`` with ``test_mode`` and ``scan_en`` low and
    with ``rst_n`` and ``presetn`` low.
 2. Issue ``div_start`` and restart the chip's dividers under the rule above.
-3. Release ``rst_n`` at or after edge E + 4, and release ``presetn``.
+3. Release ``rst_n`` and ``presetn`` at or after edge E + 20, so that both
+   have been low together for 4 clk_qtr cycles with the divided clocks
+   running. That clears the interrupt events on their way to
+   ``INT_STATUS``.
 4. Set ``INT_ENABLE`` and ``HOLD`` as needed, and set ``CTRL.enable`` to
    accept captures.
 

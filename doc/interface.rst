@@ -561,8 +561,11 @@ A reset in mid-transfer
 ``rst_n`` alone:
 
 - ``s_axis_cap_tready`` and ``m_axis_aln_tvalid`` are low from at most four
-  clk_half edges after ``rst_n`` falls until the family leaves reset. Beats
+  clk_half edges after ``rst_n`` falls until the family leaves reset, and at
+  every clk_half edge at which the writer or the arbiter is in reset. Beats
   transferred before that belong to the capture or packet that the reset cuts.
+- A packet_done or cap_error event that occurred before the reset still sets
+  its ``INT_STATUS`` bit, within the bounds of section Register map.
 - The capture in progress is lost. If the source sends the rest of it after
   the reset, the writer takes those beats as a new capture starting at word 0,
   its ``tlast`` comes early, and it is discarded with an error. The next

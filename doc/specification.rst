@@ -421,6 +421,14 @@ clk_half rises.
 ``presetn`` resets the register block alone. It is asserted asynchronously and
 released on pclk through a synchroniser in the register block.
 
+The interrupt events on their way to ``INT_STATUS`` (in the writer, the
+arbiter, the sequencer and the register block's family side) are cleared only
+while the family is in reset and the register block's synchronised
+``presetn`` is low as well, as at power-up. ``rst_n`` alone therefore leaves
+them to cross into pclk. The register block's reset reaches clk_qtr through a
+two-flop synchroniser, so both resets must be asserted together for at least
+4 clk_qtr cycles with the clocks running.
+
 Only reset synchronisers use asynchronous reset. Other control registers use
 synchronous reset, and datapath registers have no reset at all, because the
 ASAP7 scan flops have no reset pin. Each domain can be reset alone, and no
@@ -438,7 +446,8 @@ port accepts a transfer while the logic behind it is in reset.
        lost
      - unchanged, traffic continues
    * - ``s_axis_cap_tready``, ``m_axis_aln_tvalid``
-     - low during reset
+     - low at every clk_half edge at which the writer or the arbiter is in
+       reset
      - unchanged. ``CTRL.enable`` returns to 0 and ``s_axis_cap_tready`` falls
        after the capture in progress
    * - ``HOLD``, ``STATUS``, ``DELAY_p``, ``GAIN_p``
@@ -446,7 +455,8 @@ port accepts a transfer while the logic behind it is in reset.
      - unchanged
    * - ``CTRL``, ``INT_STATUS``, ``INT_ENABLE``, ``STAGE_IDX``, ``TBL_IDX``,
        ``TBL_HI``, ``irq``
-     - unchanged
+     - unchanged. An event that occurred before the reset still sets its
+       ``INT_STATUS`` bit.
      - reset to 0
    * - staging buffer, ``TBL``
      - unchanged, except a ``TBL`` copy cut by the reset

@@ -49,6 +49,7 @@ module icterine_soa #(
   logic              rst_core;
   logic              rst_half;
   logic              rst_qtr;
+  logic              event_rst;
 
   // capture writer
   logic              done_pending;
@@ -190,7 +191,9 @@ module icterine_soa #(
     .clk_half      (clk_half_root),
     .clk_core      (clk_core_root),
     .rst_half      (rst_half),
+    .rst_half_next (rst_qtr),
     .rst_core      (rst_core),
+    .event_rst     (event_rst),
     .core_second   (core_second),
     .qtr_edge      (qtr_edge),
     .cap_enable    (cap_enable),
@@ -213,6 +216,7 @@ module icterine_soa #(
   soa_sequencer u_sequencer (
     .clk_qtr             (clk_qtr_root),
     .rst_qtr             (rst_qtr),
+    .event_rst           (event_rst),
     .qtr_edge            (qtr_edge),
     .done_pending        (done_pending),
     .done_bank           (done_bank),
@@ -263,6 +267,8 @@ module icterine_soa #(
   soa_out_arbiter u_arbiter (
     .clk                 (clk_half_root),
     .rst                 (rst_half),
+    .rst_next            (rst_qtr),
+    .event_rst           (event_rst),
     .qtr_edge            (qtr_edge),
     .order_lane          (order_lane),
     .order_tid           (order_tid),
@@ -345,6 +351,7 @@ module icterine_soa #(
     .irq            (irq),
     .clk_qtr        (clk_qtr_root),
     .rst_qtr        (rst_qtr),
+    .event_rst      (event_rst),
     .cap_enable     (cap_enable),
     .hold           (hold),
     .ev_packet_done (ev_packet_done),

@@ -2,7 +2,9 @@ module soa_cap_writer (
   input  logic         clk_half,
   input  logic         clk_core,
   input  logic         rst_half,
+  input  logic         rst_half_next,
   input  logic         rst_core,
+  input  logic         event_rst,
   input  logic         core_second,
   input  logic         qtr_edge,
   input  logic         cap_enable,
@@ -107,6 +109,7 @@ module soa_cap_writer (
 
   // ready for the next cycle
   // the bank being handed over is kept out of the free set on the clk_qtr edge that takes it
+  // Ready falls on the edge at which rst_half rises, so that no beat is taken once the writer is in reset.
   always_comb begin
     next_free_bank = ~bank_held;
     if (done_pending) begin
@@ -127,17 +130,24 @@ module soa_cap_writer (
       word          <= 7'd0;
       fill_bank     <= 4'd0;
       done_pending  <= 1'b0;
-      error_backlog <= 2'd0;
       beat_valid    <= 1'b0;
     end else begin
-      s_axis_tready <= (error_backlog_next < 2'd2) & (capturing_next | (cap_enable & any_free));
+      s_axis_tready <= ~rst_half_next & (error_backlog_next < 2'd2) & (capturing_next | (cap_enable & any_free));
       capturing     <= capturing_next;
       discarding    <= discarding_next;
       word          <= word_next;
       fill_bank     <= fill_bank_next;
       done_pending  <= done_pending_next;
-      error_backlog <= error_backlog_next;
       beat_valid    <= beat_write;
+    end
+  end
+
+  // discard events, kept through rst_n alone until the clk_qtr domain has taken them
+  always_ff @(posedge clk_half) begin
+    if (event_rst) begin
+      error_backlog <= 2'd0;
+    end else begin
+      error_backlog <= error_backlog_next;
     end
   end
 

@@ -1,6 +1,8 @@
 module soa_out_arbiter (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_next,
+  input  logic                  event_rst,
   input  logic                  qtr_edge,
   input  logic [7:0][2:0]       order_lane,
   input  logic [7:0][2:0]       order_tid,
@@ -96,8 +98,10 @@ module soa_out_arbiter (
   assign kept   = count - 4'(pop);
   assign filled = kept + 4'(push);
 
+  // The buffer empties on the edge at which rst rises, so that m_axis_tvalid is low while the arbiter is
+  // in reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_next) begin
       skid_valid <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
@@ -160,9 +164,9 @@ module soa_out_arbiter (
     end
   end
 
-  // packet done event for the clk_qtr domain, taken on the clk_qtr edge
+  // packet done event for the clk_qtr domain, taken on the clk_qtr edge and kept through rst_n alone
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (event_rst) begin
       packet_done_pending <= 1'b0;
     end else begin
       packet_done_pending <= (pop & skid_last[0]) | (packet_done_pending & ~qtr_edge);

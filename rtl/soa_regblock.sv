@@ -14,6 +14,7 @@ module soa_regblock #(
   output logic        irq,
   input  logic        clk_qtr,
   input  logic        rst_qtr,
+  output logic        event_rst,
   output logic        cap_enable,
   output logic [7:0]  hold,
   input  logic        ev_packet_done,
@@ -92,6 +93,8 @@ module soa_regblock #(
   soa_regblock_family u_family (
     .clk            (clk_qtr),
     .rst            (rst_qtr),
+    .pclk_run       (preset_n_sync),
+    .event_rst      (event_rst),
     .request        (request),
     .request_addr   (request_addr),
     .request_write  (request_write),

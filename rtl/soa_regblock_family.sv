@@ -1,6 +1,8 @@
 module soa_regblock_family (
   input  logic        clk,
   input  logic        rst,
+  input  logic        pclk_run,
+  output logic        event_rst,
   input  logic        request,
   input  logic [11:0] request_addr,
   input  logic        request_write,
@@ -44,15 +46,21 @@ module soa_regblock_family (
   // synchronisers from pclk
   logic       request_sync;
   logic [1:0] event_ack_sync;
+  logic       pclk_run_sync;
 
   soa_sync2 #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_pclk_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     ({ctrl_enable, event_ack, request}),
-    .q     ({cap_enable, event_ack_sync, request_sync})
+    .d     ({pclk_run, ctrl_enable, event_ack, request}),
+    .q     ({pclk_run_sync, cap_enable, event_ack_sync, request_sync})
   );
+
+  // event reset
+  // The interrupt events on their way to INT_STATUS are cleared only while both rst_n and presetn are
+  // asserted, as at power-up, so that an event that happened before rst_n alone still sets its bit.
+  assign event_rst = rst & ~pclk_run_sync;
 
   // A request still in the synchroniser when reset ends must not run, so
   // blocked stays set from reset until the request is seen low. The pclk side
@@ -210,7 +218,7 @@ module soa_regblock_family (
   assign event_in = {ev_cap_error, ev_packet_done};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (event_rst) begin
       event_pending <= '0;
       event_again   <= '0;
     end else begin

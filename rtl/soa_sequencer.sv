@@ -1,6 +1,7 @@
 module soa_sequencer (
   input  logic            clk_qtr,
   input  logic            rst_qtr,
+  input  logic            event_rst,
   input  logic            qtr_edge,
   input  logic            done_pending,
   input  logic [3:0]      done_bank,
@@ -189,9 +190,9 @@ module soa_sequencer (
     end
   end
 
-  // events for the register block
+  // events for the register block, kept through rst_n alone
   always_ff @(posedge clk_qtr) begin
-    if (rst_qtr) begin
+    if (event_rst) begin
       ev_packet_done <= 1'b0;
       ev_cap_error   <= 1'b0;
     end else begin
