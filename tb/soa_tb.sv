@@ -96,6 +96,14 @@ module soa_tb;
     $fatal(1, "%s", reason);
   endfunction
 
+  // a miss is printed and the run goes on to its other cases, then fails at its end
+  int misses = 0;
+
+  function automatic void miss(string reason);
+    $display("BENCH FAIL %s", reason);
+    misses++;
+  endfunction
+
   task automatic load_vectors();
     for (int i = 0; i < 3; i++)
       meta[i] = '1;
@@ -281,6 +289,14 @@ module soa_tb;
 
   bind ICGx1_ASAP7_75t_R soa_clock_probe u_probe (
     .GCLK (GCLK)
+  );
+
+  // absent from the flat netlist, where the runs leave rst_half unchecked
+  bit reset_probed = 1'b0;
+  logic probe_rst_half = 1'b0;
+
+  bind soa_clkrst soa_reset_probe u_probe (
+    .rst_half (rst_half)
   );
 
   initial begin
@@ -847,6 +863,15 @@ module soa_tb;
       fail(message);
   endtask
 
+  // pclk edges, to place rst_n against a family event
+  longint pclk_rises = 0;
+  realtime pclk_rise_time = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_rises++;
+    pclk_rise_time = $realtime;
+  end
+
   // irq with INT_ENABLE left at its reset value
   bit irq_held_low = 1'b0;
 
@@ -896,8 +921,7 @@ module soa_tb;
 
   // packets in flight are lost with the family and the STATUS counters restart, so the
   // scoreboard drops what is pending. The source keeps offering its beat through reset.
-  task automatic assert_family_reset();
-    #0.37;
+  function automatic void drop_rst_n();
     rst_n = 1'b0;
     family_reset = 1'b1;
     if (source_beat > 0)
@@ -905,6 +929,11 @@ module soa_tb;
     expected.delete();
     packets_received = 0;
     errors_expected = 0;
+  endfunction
+
+  task automatic assert_family_reset();
+    #0.37;
+    drop_rst_n();
 
     // domain resets follow synchronously
     repeat (4)
@@ -952,15 +981,30 @@ module soa_tb;
       report_lane_steps();
 `endif
     $display("run %s: %0d packets checked, %0d captures rejected", test_name, packets_received, errors_expected);
+    if (misses != 0)
+      fail($sformatf("%0d checks missed in run %s", misses, test_name));
     $display("BENCH PASS");
     $finish;
   endtask
 
-  task automatic start_traffic_run();
+  // With status_check set, INT_STATUS is read before any traffic. The read ends inside the wait
+  // for CTRL, so the run keeps the timing that it has without it.
+  task automatic start_traffic_run(bit status_check = 1'b0);
+    logic [31:0] data;
     power_up();
     start_sink();
-    repeat (64)
-      @(posedge clk_core);
+    fork
+      repeat (64)
+        @(posedge clk_core);
+      if (status_check) begin
+        repeat (2)
+          @(posedge pclk);
+        apb_read(REG_INT_STATUS, data);
+        $display("INT_STATUS 0x%08h after power-up", data);
+        if (data !== 32'h0)
+          miss($sformatf("INT_STATUS 0x%08h after power-up with no traffic, expected 0", data));
+      end
+    join
     apb_write(REG_CTRL, 32'h1);
   endtask
 
@@ -1272,7 +1316,7 @@ module soa_tb;
     logic [31:0] data;
     logic error;
     int tries;
-    start_traffic_run();
+    start_traffic_run(1'b1);
     fork
       begin
         for (int i = 0; i < NCAP + 4; i++)
@@ -1340,6 +1384,163 @@ module soa_tb;
         join
       end
     join
+
+    // rst_n alone again, just after family events and then in each core phase
+    drain();
+    events_across_reset();
+    cut_in_each_phase();
+  endtask
+
+  // rst_n alone in each core phase of the clk_qtr period
+  // Core phase p is the core cycle after the edge that takes the phase counter to p, so phase 3
+  // ends on a clk_qtr edge. rst_n falls with a capture arriving and a packet leaving. Both ports
+  // must be quiet from the fifth clk_half edge after the fall until rst_n rises, and with the
+  // probes no port may transfer at an edge before which rst_half is already high. One whole packet
+  // follows each reset before the next cut, so the first capture after every reset is checked bit
+  // for bit.
+  localparam int QUIET_EDGE = 5;
+  localparam int RESET_EDGES = 40;
+  localparam string RESET_PORT [2] = '{"s_axis_cap_tready", "m_axis_aln_tvalid"};
+  localparam string RESET_BEAT [2] = '{"capture", "packet"};
+
+  task automatic cut_in_phase(int core_phase);
+    logic [1:0] high;
+    logic [1:0] taken;
+    int last_high [2] = '{0, 0};
+    int first_late [2] = '{0, 0};
+    int first_taken [2] = '{0, 0};
+    int half_edge = 0;
+
+    wait (packets_received >= 1 && sink_beat >= 8 && sink_beat <= 80 && source_beat >= 8 && source_beat <= 100);
+    do begin
+      @(posedge clk_core);
+      #0.2;
+    end while (phase !== 2'(core_phase));
+    if (s_axis_cap_tvalid !== 1'b1 || m_axis_aln_tready !== 1'b1 || sink_beat == 0)
+      fail($sformatf("core phase %0d: no capture arriving or no packet leaving where rst_n is to fall", core_phase));
+    $display("rst_n falls in core phase %0d at core cycle %0d: capture beat %0d, packet beat %0d", core_phase,
+             core_cycle, source_beat, sink_beat);
+    drop_rst_n();
+
+    // edge k is the k-th clk_half edge after the fall, sampled just before it
+    do begin
+      half_edge++;
+      if (half_edge == RESET_EDGES + 1)
+        release_family_reset();
+      half_sample();
+      high = {m_axis_aln_tvalid === 1'b1, s_axis_cap_tready === 1'b1};
+      taken = high & {m_axis_aln_tready === 1'b1, s_axis_cap_tvalid === 1'b1};
+      for (int p = 0; p < 2; p++) begin
+        if (half_edge <= RESET_EDGES && high[p]) begin
+          last_high[p] = half_edge;
+          if (half_edge >= QUIET_EDGE && first_late[p] == 0)
+            first_late[p] = half_edge;
+          if (half_edge >= QUIET_EDGE && taken[p] && first_taken[p] == 0)
+            first_taken[p] = half_edge;
+        end
+`ifdef SOA_PROBES
+        if (reset_probed && probe_rst_half === 1'b1 && taken[p])
+          miss($sformatf("rst_n in core phase %0d: %s beat at clk_half edge %0d after the fall, rst_half already high",
+                         core_phase, RESET_BEAT[p], half_edge));
+`endif
+      end
+      if (half_edge > RESET_EDGES + 64)
+        fail($sformatf("s_axis_cap_tready still low 64 clk_half cycles after rst_n rose (core phase %0d)", core_phase));
+    end while (half_edge <= RESET_EDGES || s_axis_cap_tready !== 1'b1);
+
+    $display("rst_n in core phase %0d: last high at clk_half edge %0d (%s) and %0d (%s) after the fall", core_phase,
+             last_high[0], RESET_PORT[0], last_high[1], RESET_PORT[1]);
+    for (int p = 0; p < 2; p++) begin
+      string late;
+      if (first_late[p] == 0)
+        continue;
+      late = $sformatf("rst_n in core phase %0d: %s high at clk_half edge %0d after the fall", core_phase,
+                       RESET_PORT[p], first_late[p]);
+      if (first_taken[p] != 0)
+        late = {late, $sformatf(", %s beat transferred at edge %0d", RESET_BEAT[p], first_taken[p])};
+      miss(late);
+    end
+  endtask
+
+  task automatic cut_in_each_phase();
+    bit stop = 1'b0;
+`ifdef SOA_PROBES
+    $display("rst_half %s", reset_probed ? "probed, transfers checked against it" : "not reachable in this build");
+`endif
+    fork
+      begin
+        for (int i = 0; !stop; i++)
+          send_capture(i % NCAP, port_of(i % NCAP));
+      end
+      begin
+        for (int core_phase = 0; core_phase < 4; core_phase++)
+          cut_in_phase(core_phase);
+        wait (packets_received >= 1);
+        stop = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic run_rst_phase();
+    start_traffic_run();
+    cut_in_each_phase();
+  endtask
+
+  // INT_STATUS across rst_n alone
+  // rst_n falls 0, 1 or 2 pclk cycles after the clk_half edge of the event, stays low 40 core
+  // cycles, and the event's bit must be set once the family is back.
+  task automatic event_then_reset(logic [31:0] flag, int slot, int pclk_cycles);
+    logic [31:0] data;
+    longint at_event;
+    longint pclk_edges;
+    int received = packets_received;
+    string name = flag == INT_PACKET_DONE ? "packet_done" : "cap_error";
+
+    apb_write(REG_INT_STATUS, 32'h7);
+    apb_expect(REG_INT_STATUS, 32'h0);
+    if (flag == INT_PACKET_DONE) begin
+      send_capture(slot, port_of(slot));
+      wait (packets_received > received);
+      half_drive();
+    end else begin
+      send_capture(slot, port_of(slot), 1, 0);
+    end
+
+    // the event's clk_half edge was HALF_SKEW ago, and a pclk edge since then counts as later
+    at_event = pclk_rises - (pclk_rise_time > $realtime - HALF_SKEW ? 1 : 0);
+    repeat (pclk_cycles)
+      @(posedge pclk);
+    if (pclk_cycles > 0)
+      #(APB_SKEW);
+    drop_rst_n();
+    pclk_edges = pclk_rises - at_event;
+
+    repeat (40)
+      @(posedge clk_core);
+    release_family_reset();
+    wait_tready(64, "rst_n release");
+    repeat (8)
+      @(posedge pclk);
+    apb_read(REG_INT_STATUS, data);
+    $display("%s, rst_n %0d pclk edges later: INT_STATUS 0x%08h once the family is back", name, pclk_edges, data);
+    if (data !== flag)
+      miss($sformatf("INT_STATUS 0x%08h after %s and rst_n falling %0d pclk edges later, expected 0x%08h", data, name,
+                     pclk_edges, flag));
+  endtask
+
+  // the family must be idle, with no event still crossing into pclk
+  task automatic events_across_reset();
+    repeat (8)
+      @(posedge pclk);
+    for (int pclk_cycles = 0; pclk_cycles < 3; pclk_cycles++)
+      event_then_reset(INT_PACKET_DONE, pclk_cycles, pclk_cycles);
+    for (int pclk_cycles = 0; pclk_cycles < 3; pclk_cycles++)
+      event_then_reset(INT_CAP_ERROR, 3 + pclk_cycles, pclk_cycles);
+  endtask
+
+  task automatic run_event_rst();
+    start_traffic_run(1'b1);
+    events_across_reset();
   endtask
 
   task automatic run_preset_mid();
@@ -1674,8 +1875,10 @@ module soa_tb;
   initial begin
     load_vectors();
     apb_idle();
-    start_watchdog(WATCHDOG_US);
-    irq_held_low = test_name inside {"workload", "accuracy", "burst", "backpressure", "backtoback", "queue"};
+    // rst_mid goes on to the event and phase cases, about 36 us in all
+    start_watchdog(test_name == "rst_mid" ? 2 * WATCHDOG_US : WATCHDOG_US);
+    irq_held_low = test_name inside {"workload", "accuracy", "burst", "backpressure", "backtoback", "queue",
+                                     "rst_phase", "event_rst"};
     case (test_name)
       "workload": run_workload();
       "accuracy": run_accuracy();
@@ -1689,6 +1892,8 @@ module soa_tb;
       "apb": run_apb();
       "fullscale": run_fullscale();
       "queue": run_queue();
+      "rst_phase": run_rst_phase();
+      "event_rst": run_event_rst();
       default: fail($sformatf("unknown run +test=%s", test_name));
     endcase
     finish_run();
@@ -1748,6 +1953,18 @@ module soa_job_probe (
     soa_tb.probe_job_valid = job_valid;
     soa_tb.probe_job_lane = job_lane;
   end
+
+endmodule
+
+module soa_reset_probe (
+  input logic rst_half
+);
+
+  initial
+    soa_tb.reset_probed = 1'b1;
+
+  always @*
+    soa_tb.probe_rst_half = rst_half;
 
 endmodule
 
