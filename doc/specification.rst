@@ -1141,7 +1141,14 @@ taps (runs/mutants.rst, section Stage 2 and window saturation).
      - the model's channel set, delay and gain error figures
    * - ``rst_mid``
      - ``rst_n`` alone during captures and packets, and a capture and an APB
-       access in the first cycle after the reset ends
+       access in the first cycle after the reset ends. Then ``rst_n`` alone 0,
+       1 and 2 pclk cycles after a packet_done and after a cap_error event,
+       whose bit must be set once the family is back, and in each of the four
+       core phases of the clk_qtr period with a capture arriving and a packet
+       leaving, where both ports must be quiet from the fifth clk_half edge
+       after the fall (with ``SOA_PROBES``, also at every edge before which
+       ``rst_half`` is high) and the first capture after each reset is
+       checked whole. ``INT_STATUS`` must read 0 after power-up.
    * - ``preset_mid``
      - ``presetn`` alone during traffic and APB accesses, and an access in the
        first cycle after it ends
