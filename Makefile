@@ -193,7 +193,7 @@ $(1)/final.odb: $(1)/final.gds
 endef
 
 $(eval $(call late_stages,$(LANE),soa_lane,))
-$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/grt_hold.odb,eco_last))
+$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/route_start.odb,eco_last))
 $(LANE)/eco.latency.rpt: $(LANE)/eco.odb
 
 # Before routing, the top repairs slew at the slow corner on its global routes, hold at the fast corner
@@ -205,6 +205,12 @@ $(TOP)/grt_hold.odb: $(TOP)/grt_hold.stamp
 	$(call openroad_stage,icterine_soa,grt_hold_func,grt_hold.tcl,fast,func)
 	$(call openroad_stage,icterine_soa,grt_hold_shift,grt_hold.tcl,fast,shift)
 	$(call openroad_stage,icterine_soa,grt_hold,grt_hold.tcl,slow,func)
+
+# The top's detailed route runs in two stages, the first stopped after 20 iterations (flow/route.tcl).
+$(TOP)/route_start.stamp: $(TOP)/grt_hold.odb flow/route.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/route_start.odb: $(TOP)/route_start.stamp
+	$(call openroad_session,icterine_soa,route_start,route.tcl,slow)
 
 # After the Vt swaps, the top upsizes drivers for slew at SS and clock-pin slew at TT, puts delay cells
 # on the functional hold endpoints left at FF, and routes the changed nets again.
@@ -250,7 +256,7 @@ $(TOP)/eco_last.odb: $(TOP)/eco_last.stamp
 	$(call openroad_stage,icterine_soa,eco_last,eco_route.tcl,fast)
 	$(call openroad_session,icterine_soa,eco_last_report,eco_route.tcl,slow)
 
-.PHONY: lane-cts lane-hold lane-grt lane-route lane-eco lane-gds top-cts top-hold top-grt top-route top-eco top-gds
+.PHONY: lane-cts lane-hold lane-grt lane-route lane-eco lane-gds top-cts top-hold top-grt top-route-start top-route top-eco top-gds
 lane-cts: $(LANE)/cts.odb
 lane-hold: $(LANE)/hold.odb
 lane-grt: $(LANE)/grt.odb
@@ -260,6 +266,7 @@ lane-gds: $(LANE)/final.gds
 top-cts: $(TOP)/cts.odb
 top-hold: $(TOP)/hold.odb
 top-grt: $(TOP)/grt_hold.odb
+top-route-start: $(TOP)/route_start.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-gds: $(TOP)/final.gds

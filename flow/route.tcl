@@ -2,8 +2,15 @@ source flow/setup.tcl
 source flow/report.tcl
 source flow/parasitics.tcl
 
-# The top routes the database of its hold pass on global routes (grt_hold.tcl).
-read_db $build_dir/[expr {$level eq "icterine_soa" ? "grt_hold" : "grt"}].odb
+# The top routes the database of its hold pass on global routes (grt_hold.tcl) in two stages, so that a
+# route that outlasts a working session can be taken up again from its database: route_start stops after
+# 20 iterations, and route goes on from its wires until it converges.
+set stage $::env(STAGE)
+if {$stage eq "route_start"} {
+  read_db $build_dir/grt_hold.odb
+} else {
+  read_db $build_dir/[expr {$level eq "icterine_soa" ? "route_start" : "grt"}].odb
+}
 design_ready
 
 # detailed route
@@ -40,8 +47,13 @@ foreach rule [[ord::get_db_block] getNonDefaultRules] {
 
 # The marker report is also written every fifth iteration, so that a route that stalls can be read on
 # its marker map before it ends.
-detailed_route -output_drc $build_dir/route.drc.rpt -drc_report_iter_step 5 -output_maze $build_dir/route.maze.log \
-  -verbose 1
+set end_iteration [expr {$stage eq "route_start" ? {-droute_end_iter 20} : {}}]
+detailed_route -output_drc $build_dir/$stage.drc.rpt -drc_report_iter_step 5 -output_maze $build_dir/$stage.maze.log \
+  -verbose 1 {*}$end_iteration
+if {$stage eq "route_start"} {
+  stage_done route_start
+  exit
+}
 check_antennas -report_file $build_dir/route.antenna.rpt
 
 # fill
