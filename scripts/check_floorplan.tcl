@@ -224,7 +224,9 @@ if {$exempt} { puts "note: $exempt divider flops without scan" }
 if {$lockups} { puts "note: $lockups scan lockup latches" }
 if {[llength $plain]} { fail "[llength $plain] flops without scan: [lrange $plain 0 4]" } else { pass "$flops scan flops, none without scan" }
 
+# A lane's scan outputs end chains that the lane's own check holds.
 set chains 0
+set lane_chains 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -236,12 +238,19 @@ foreach bterm [$block getBTerms] {
     }
     if {$source eq "NULL"} break
     set driver [[$source getMaster] getName]
+    if {[[$source getMaster] isBlock]} break
     if {![regexp {^(BUF|HB)} $driver]} break
     set net [[lindex [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
   }
-  if {![string match SDFH* $driver]} { fail "[$bterm getName] is driven by '$driver', not a scan flop" } else { incr chains }
+  if {$level eq "icterine_soa" && $driver eq "soa_lane"} {
+    incr lane_chains
+  } elseif {![string match SDFH* $driver]} {
+    fail "[$bterm getName] is driven by '$driver', not a scan flop"
+  } else {
+    incr chains
+  }
 }
-pass "$chains scan outputs driven by chains"
+pass "$chains scan outputs driven by chains, $lane_chains by lanes' chains"
 
 if {$failures} {
   puts "check_floorplan: $failures violations"

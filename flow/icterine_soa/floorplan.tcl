@@ -112,6 +112,8 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # lane channels
 # The channels between lanes carry only wires, so their row segments are removed before the taps go in.
+# Row and lane edges are compared with a tolerance: the north lanes' first row, at 396.09 um, read just
+# below the lane's edge and kept its channel segments, where the taps and seven repair buffers went.
 set channel_rows {}
 set lane_rows [list [list $margin [expr {$margin + $lane_height}]] [list $north_lane_y [expr {$north_lane_y + $lane_height}]]]
 foreach row [$block getRows] {
@@ -120,7 +122,7 @@ foreach row [$block getRows] {
   set row_x [um [$box xMin]]
   foreach span $lane_rows {
     lassign $span bottom top
-    if {$row_y < $bottom || $row_y >= $top} continue
+    if {$row_y < $bottom - 0.01 || $row_y >= $top - 0.01} continue
     for {set column 0} {$column < 3} {incr column} {
       set x [expr {$margin + ($column + 1) * $lane_width + $column * $channel}]
       if {$row_x >= $x - 0.01 && [um [$box xMax]] <= $x + $channel + 0.01} {
