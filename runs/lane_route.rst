@@ -245,3 +245,41 @@ separate folder: ``cts_tree.odb`` and ``cts.odb`` came out byte for byte as in t
 ``signoff run signoff/soa_lane.toml -j 6 --record --out build/signoff/soa_lane`` on this rebuilt lane
 (commit b3b6faf, 2,148 s) ended as before in SIGNOFF OPEN, 26 passed, with the throughput goal open at
 2,628 cycles. Every figure it records equals the one in runs/signoff.csv, which it left unchanged.
+
+Rebuild on the reset mends
+--------------------------
+
+The RTL of commit e84cf45 changes only the top, and the lane was built again from it at 8 threads in an
+empty build folder, with the flow of commit 8d9303e: its post-route ECO takes a Vt step to SLVT only while
+the level's SLVT share stays within 28% of the logic cells, and its hold pass at FF reads the slow
+corner's cell slacks by line instead of as a Tcl list, which had dropped the setup guard of every cell
+with an escaped name. Stage times: synthesis 306 s, floorplan 36 s, grid 27 s, placement 304 s, tree
+312 s, hold 290 s in four sessions, global route 170 s, detailed route with extraction 2,680 s and the
+three ECO stages 306 s. The router converged in 8 iterations (30,812, 5,148, 3,888, 178, 16, 2, 2 and 0
+violations). The ECO made one driver faster for slew and 16 cells one flavour slower for hold (8 at SS
+and 8 at FF), left the SLVT count at 26,070 of 104,278 logic cells, and its report gives the figures of
+the earlier build again: setup +13.1 ps (clk_core) and +10.3 ps (clk_half), hold +6.8 and
++7.6 ps at SS. The floorplan check passes at 62.94% utilization of the placed lane (target 62% to 67%),
+and the floorplan report of the final database gives 25.00% SLVT among the logic cells and 64.56%
+utilization.
+
+``signoff run signoff/soa_lane.toml -j 3 --record --out build/signoff/soa_lane`` on this lane (commit
+0ac9f31, 5,900 s) ended as the earlier runs in SIGNOFF OPEN with 26 checks passed and the throughput
+goal open:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1452 s
+   PASS  drc          3 of 3 items passed, 4970 s
+   PASS  gatesim      24 of 24 items passed, 4980 s
+   PASS  rtl          5 of 5 items passed, 5245 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_lane_capture_cycles: 2628 (at most 2550)
+   SIGNOFF OPEN soa_lane (not signed off): 26 passed; open: goals
+
+Setup slack is +7.5 ps and hold slack +4.1 ps over every corner and mode, power 54.7 mW and the static
+drop 0.29%. The mutant check caught 28 of 30 (all) and 19 of 20 (control) mutants with the top's bench
+and the lane's, and 25 of 30 and 17 of 20 by the lane's own bench alone, which is what binds at a
+release (83.3% against 85%). The only figure of runs/signoff.csv that moved is the sustained interval,
+now printed with its fraction (328.5). The project's clock report on this database (lane pin at 0 ps,
+sign-off's SPEF) gives the figures of the earlier build to the tenth of a picosecond.

@@ -16,7 +16,7 @@ icterine_soa,setup_slack_ns,0.000588
 icterine_soa,synth_cells,87355
 icterine_soa,timed_endpoints,53385
 icterine_soa,wire_length_um,2.17616e+06
-soa_lane,bench_capture_interval_cycles,328
+soa_lane,bench_capture_interval_cycles,328.5
 soa_lane,bench_delay_error_msamples,13
 soa_lane,bench_gain_error_mdb,20
 soa_lane,bench_lane_capture_cycles,2628
