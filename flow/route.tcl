@@ -4,7 +4,8 @@ source flow/parasitics.tcl
 
 # The top routes the database of its hold pass on global routes (grt_hold.tcl) in two stages, so that a
 # route that outlasts a working session can be taken up again from its database: route_start stops after
-# 20 iterations, and route goes on from its wires until it converges.
+# ROUTE_START_ITERATIONS iterations (set in the Makefile), and route goes on from its wires until it
+# converges.
 set stage $::env(STAGE)
 if {$stage eq "route_start"} {
   read_db $build_dir/grt_hold.odb
@@ -47,7 +48,7 @@ foreach rule [[ord::get_db_block] getNonDefaultRules] {
 
 # The marker report is also written every fifth iteration, so that a route that stalls can be read on
 # its marker map before it ends.
-set end_iteration [expr {$stage eq "route_start" ? {-droute_end_iter 20} : {}}]
+set end_iteration [expr {$stage eq "route_start" ? [list -droute_end_iter $::env(ROUTE_START_ITERATIONS)] : {}}]
 detailed_route -output_drc $build_dir/$stage.drc.rpt -drc_report_iter_step 5 -output_maze $build_dir/$stage.maze.log \
   -verbose 1 {*}$end_iteration
 if {$stage eq "route_start"} {
