@@ -492,3 +492,44 @@ They have not been repeated.
 A run of ``signoff run signoff/icterine_soa.toml --only structure,crossings,rtl`` after the stale
 entries were taken out passed all three checks. The pending rows of IR and DRC, under which nothing
 failed, are gone as well, so every failure left in the run above is under a pending row.
+
+Layout on the reset mends
+-------------------------
+
+The top was built again on the RTL of commit e84cf45 (runs/reset_mends.rst) with 12 threads, on the lane
+rebuilt from the same RTL (runs/lane_route.rst, section Rebuild on the reset mends). The floorplan check
+(``scripts/check_floorplan.tcl``), run on the first placement of this build (flow of commit 6030ed9),
+failed on 13 cells in lane channels, six taps and seven repair buffers in the channel segments of the
+north lanes' first row at 396.09 um::
+
+    FAIL: 13 cells in macro halos or lane channels
+    check_floorplan: 1 violations
+
+The floorplan had compared that row's edge with the lane's without a tolerance and kept its segments.
+Commit 8f2e282 removes them, and the build was run again from the floorplan. Its placement passes the
+check (``check_floorplan: clean``, 9,963 scan flops, 2 top chains and 16 lane chains at the scan
+outputs).
+
+================ =========== ========================================================================
+stage            time (s)    result
+================ =========== ========================================================================
+synthesis        363
+floorplan, grid  38, 56
+placement        1,250       WNS -19.2 ps at SS with ideal clocks (4 endpoints)
+trees            64, 2,167   clk_core sinks at 595.1 to 773.0 ps at SS on the placement's estimate
+hold, 4 passes   480         setup -274.5 ps at SS after the hold passes, on the placement's estimate
+global route     2,277       no overflow after 17 extra iterations (27.5 min of global routing), then
+                             setup +20.9 ps and hold -14.2 ps (clk_half) at SS
+repair on routes 508         setup +16.3 ps and hold +19.9 ps at SS; 24.20% SLVT of logic cells
+================ =========== ========================================================================
+
+Global placement diverged near its 370th iteration and fell back to its snapshot of iteration 365, at
+10.9% overflow against the 10% at which it stops::
+
+    [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.0694376, HPWL increase: 45.9813%.
+    [WARNING GPL-0999] Revert to iter:  365 overflow: 0.109 HPWL: 1919819876
+
+Detailed placement then moved cells by up to 76.4 um. The tree stage and the global route took three to
+five times as long as in the clean-checkout build of 5695c36 (686 s and 407 s, runs/make_signoff.rst),
+while the lane's sign-off run and CI ran beside them on the same cores. Whether the placement that fell back or the load caused the longer
+global route was not traced.
