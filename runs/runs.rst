@@ -39,6 +39,9 @@ top, 7a5a875        ECO route       +3.5      0          -6.0                   
 top, 20afdce        ECO patch       +3.1      0          +7.0                   0
 top, fc29d01        ECO last        +0.6      0          +8.2                   0        15,650
 lane, 66c2c07       ECO             -49.4     -0.054     -11.2                  0
+lane, 0ac9f31       signoff         +7.5      0          +4.1        0          0        15,117
+top, 8f2e282        place           -19.2     -0.05      +15.7
+top, 8f2e282        grt_hold        +16.3     0          +19.9       0
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -55,6 +58,11 @@ and it was not signed off (lane_route.rst). The top row of 9a8e3df is the trial 
 (top_cts.rst), judged by its clock figures alone. The top row of 14ed3aa is the placement of the 50-cycle
 regression engine on the lane's tree-stage views, where clk_qtr has +288.5 ps at SS. The three schedule changes at 3 taps are in
 throughput.rst.
+
+The lane row of 0ac9f31 is the sign-off run of the lane rebuilt from the mended RTL of e84cf45
+(lane_route.rst, section Rebuild on the reset mends). The top rows of 8f2e282 are the top built on that
+RTL and lane, at placement (hold at SS, since the hold stage had not run) and after the repair on global
+routes, with the flow's timing at SS (top_route.rst, section Layout on the reset mends).
 
 The top row of 1e379b4 is the placed top with the new grid and bump map of runs/top_ir.rst (area without
 taps), whose static drop estimate is 9.6 mV on VDD and 11.2 mV on VSS against 17.5 mV.
