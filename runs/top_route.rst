@@ -529,7 +529,9 @@ Global placement diverged near its 370th iteration and fell back to its snapshot
     [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.0694376, HPWL increase: 45.9813%.
     [WARNING GPL-0999] Revert to iter:  365 overflow: 0.109 HPWL: 1919819876
 
-Detailed placement then moved cells by up to 76.4 um. The tree stage and the global route took three to
+Detailed placement then moved cells by up to 76.4 um. The layout after the repair on global routes is in
+runs/pictures/icterine_soa_grt_hold.png, with the crossbar's cells dense around the middle of the
+spine. The tree stage and the global route took three to
 five times as long as in the clean-checkout build of 5695c36 (686 s and 407 s, runs/make_signoff.rst),
 while the lane's sign-off run and CI ran beside them on the same cores. Whether the placement that fell back or the load caused the longer
 global route was not traced.
