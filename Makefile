@@ -206,8 +206,8 @@ $(TOP)/grt_hold.odb: $(TOP)/grt_hold.stamp
 	$(call openroad_stage,icterine_soa,grt_hold_shift,grt_hold.tcl,fast,shift)
 	$(call openroad_stage,icterine_soa,grt_hold,grt_hold.tcl,slow,func)
 
-# The top's detailed route runs in two stages, the first stopped after ROUTE_START_ITERATIONS iterations
-# (flow/route.tcl), so that each stage fits in a working session.
+# The top's detailed route runs in two stages, the first stopped after the iteration numbered
+# ROUTE_START_ITERATIONS (flow/route.tcl), so that each stage fits in a working session.
 ROUTE_START_ITERATIONS ?= 15
 export ROUTE_START_ITERATIONS
 $(TOP)/route_start.stamp: private STAMP_VARS = $(ROUTE_START_ITERATIONS)

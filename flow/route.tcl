@@ -4,8 +4,9 @@ source flow/parasitics.tcl
 
 # The top routes the database of its hold pass on global routes (grt_hold.tcl) in two stages, so that a
 # route that outlasts a working session can be taken up again from its database: route_start stops after
-# ROUTE_START_ITERATIONS iterations (set in the Makefile), and route goes on from its wires until it
-# converges.
+# the iteration numbered ROUTE_START_ITERATIONS (set in the Makefile), the router counting from 0, and
+# route goes on from its wires until it converges. The router keeps the routed nets through its first
+# three iterations and then repairs their violations.
 set stage $::env(STAGE)
 if {$stage eq "route_start"} {
   read_db $build_dir/grt_hold.odb
