@@ -535,3 +535,10 @@ spine. The tree stage and the global route took three to
 five times as long as in the clean-checkout build of 5695c36 (686 s and 407 s, runs/make_signoff.rst),
 while the lane's sign-off run and CI ran beside them on the same cores. Whether the placement that fell back or the load caused the longer
 global route was not traced.
+
+The detailed route now runs in two stages (commits 6030ed9, 1b97c72 and e5fbe23): ``route_start`` stops
+after the router's iteration 15 and writes its database, and ``route`` goes on from those wires, so that
+the 4 h 25 min of the last top route can be split over two working sessions. That OpenROAD's router takes
+a routed database up again was tried on the ORFS gcd design on asap7 in a scratch folder: stopped after
+iteration 1 with 9 violations, its database read again gave 13 violations, which the router kept through
+its iterations 0 to 2, and iteration 3 ended with none.
