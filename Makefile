@@ -208,7 +208,7 @@ $(TOP)/grt_hold.odb: $(TOP)/grt_hold.stamp
 
 # The top's detailed route runs in two stages, the first stopped after the iteration numbered
 # ROUTE_START_ITERATIONS (flow/route.tcl), so that each stage fits in a working session.
-ROUTE_START_ITERATIONS ?= 15
+ROUTE_START_ITERATIONS ?= 3
 export ROUTE_START_ITERATIONS
 $(TOP)/route_start.stamp: private STAMP_VARS = $(ROUTE_START_ITERATIONS)
 $(TOP)/route_start.stamp: $(TOP)/grt_hold.odb flow/route.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE

@@ -537,8 +537,12 @@ while the lane's sign-off run and CI ran beside them on the same cores. Whether 
 global route was not traced.
 
 The detailed route now runs in two stages (commits 6030ed9, 1b97c72 and e5fbe23): ``route_start`` stops
-after the router's iteration 15 and writes its database, and ``route`` goes on from those wires, so that
-the 4 h 25 min of the last top route can be split over two working sessions. That OpenROAD's router takes
+after the router's iteration ``ROUTE_START_ITERATIONS`` and writes its database, and ``route`` goes on
+from those wires, so that the 4 h 25 min of the last top route can be split over two working sessions.
+A first stage stopped after iteration 15 was started on this database with 12 threads; its pin access
+and iteration 0 took 27 min and left 66,486 violations (62,860 in the route of 3ba71ef), and iteration 1
+took longer than 12 min, so it could not end within the session and was stopped. The first stage was
+set to end after iteration 3 and started again. That OpenROAD's router takes
 a routed database up again was tried on the ORFS gcd design on asap7 in a scratch folder: stopped after
 iteration 1 with 9 violations, its database read again gave 13 violations, which the router kept through
 its iterations 0 to 2, and iteration 3 ended with none.
