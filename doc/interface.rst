@@ -291,11 +291,11 @@ use of ``TBL`` and on a ``COMMIT`` copy in progress.
      - 3 clk_qtr cycles
      - 5, or 7 after a family access
    * - ``TBL_LO``
-     - 22 clk_qtr cycles (the engine's 16 correction cycles)
-     - 11, or 13 after a family access
+     - 23 clk_qtr cycles (the engine's 16 correction cycles)
+     - 12, or 14 after a family access
    * - ``COMMIT``
-     - 58 clk_qtr cycles (the rest of a regression job and the 16-cycle copy)
-     - 24, or 26 after a family access
+     - 60 clk_qtr cycles (the rest of a regression job and the 16-cycle copy)
+     - 25, or 27 after a family access
    * - family register or ``TBL_LO`` while the family is in reset
      -
      - 1, with ``apb_pslverr`` high
