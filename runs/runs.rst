@@ -42,6 +42,7 @@ lane, 66c2c07       ECO             -49.4     -0.054     -11.2                  
 lane, 0ac9f31       signoff         +7.5      0          +4.1        0          0        15,117
 top, 8f2e282        place           -19.2     -0.05      +15.7
 top, 8f2e282        grt_hold        +16.3     0          +19.9       0
+top, f40ab2f        route_start                                          0          8,964
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -62,7 +63,8 @@ throughput.rst.
 The lane row of 0ac9f31 is the sign-off run of the lane rebuilt from the mended RTL of e84cf45
 (lane_route.rst, section Rebuild on the reset mends). The top rows of 8f2e282 are the top built on that
 RTL and lane, at placement (hold at SS, since the hold stage had not run) and after the repair on global
-routes, with the flow's timing at SS (top_route.rst, section Layout on the reset mends).
+routes, with the flow's timing at SS (top_route.rst, section Layout on the reset mends). The row of
+f40ab2f is the first stage of its detailed route, stopped after iteration 3 with the router's count.
 
 The top row of 1e379b4 is the placed top with the new grid and bump map of runs/top_ir.rst (area without
 taps), whose static drop estimate is 9.6 mV on VDD and 11.2 mV on VSS against 17.5 mV.

@@ -542,7 +542,9 @@ from those wires, so that the 4 h 25 min of the last top route can be split over
 A first stage stopped after iteration 15 was started on this database with 12 threads; its pin access
 and iteration 0 took 27 min and left 66,486 violations (62,860 in the route of 3ba71ef), and iteration 1
 took longer than 12 min, so it could not end within the session and was stopped. The first stage was
-set to end after iteration 3 and started again. That OpenROAD's router takes
+set to end after iteration 3 and run again (3,586 s with 12 threads). Its iterations 0 to 3 ended with
+66,486, 22,767, 21,205 and 8,964 violations (62,860, 20,363, 18,940 and 6,430 in the route of 3ba71ef),
+and it wrote ``route_start.odb``. The second stage has not run yet. That OpenROAD's router takes
 a routed database up again was tried on the ORFS gcd design on asap7 in a scratch folder: stopped after
 iteration 1 with 9 violations, its database read again gave 13 violations, which the router kept through
 its iterations 0 to 2, and iteration 3 ended with none.
