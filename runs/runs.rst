@@ -42,7 +42,7 @@ lane, 66c2c07       ECO             -49.4     -0.054     -11.2                  
 lane, 0ac9f31       signoff         +7.5      0          +4.1        0          0        15,117
 top, 8f2e282        place           -19.2     -0.05      +15.7
 top, 8f2e282        grt_hold        +16.3     0          +19.9       0
-top, f40ab2f        route_start                                          0          8,964
+top, f40ab2f        route_start                                      0          8,964
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
