@@ -172,10 +172,10 @@ $(1)/grt.stamp: $(1)/hold.odb flow/grt.tcl flow/vt.tcl constraints/$(2).func.sdc
 $(1)/grt.odb: $(1)/grt.stamp
 	$$(call openroad_stage,$(2),grt,grt.tcl,slow)
 
-$(1)/route.stamp: $(1)/grt.odb $(5) flow/route.tcl flow/parasitics.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
+$(1)/route.stamp: $(1)/grt.odb $(5) flow/route.tcl $(if $(7),flow/$(7) flow/route_access.tcl) flow/parasitics.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
 	$$(stamp)
 $(1)/route.odb: $(1)/route.stamp
-	$$(call openroad_stage,$(2),route,route.tcl,slow)
+	$$(call openroad_stage,$(2),route,$(or $(7),route.tcl),slow)
 
 $(1)/eco.stamp: $(1)/route.odb flow/eco.tcl flow/parasitics.tcl flow/vt.tcl flow/clock.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) FORCE
 	$$(stamp)
@@ -193,7 +193,7 @@ $(1)/final.odb: $(1)/final.gds
 endef
 
 $(eval $(call late_stages,$(LANE),soa_lane,))
-$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/route_start.odb,eco_last))
+$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/route_start.odb,eco_last,route_more.tcl))
 $(LANE)/eco.latency.rpt: $(LANE)/eco.odb
 
 # Before routing, the top repairs slew at the slow corner on its global routes, hold at the fast corner
@@ -207,7 +207,8 @@ $(TOP)/grt_hold.odb: $(TOP)/grt_hold.stamp
 	$(call openroad_stage,icterine_soa,grt_hold,grt_hold.tcl,slow,func)
 
 # The top's detailed route runs in two stages, the first stopped after the iteration numbered
-# ROUTE_START_ITERATIONS (flow/route.tcl), so that each stage fits in a working session.
+# ROUTE_START_ITERATIONS (flow/route.tcl), so that each stage fits in a working session. The second
+# (the top's route stage) takes up its wires with flow/route_more.tcl.
 ROUTE_START_ITERATIONS ?= 3
 export ROUTE_START_ITERATIONS
 $(TOP)/route_start.stamp: private STAMP_VARS = $(ROUTE_START_ITERATIONS)
@@ -218,7 +219,7 @@ $(TOP)/route_start.odb: $(TOP)/route_start.stamp
 
 # After the Vt swaps, the top upsizes drivers for slew at SS and clock-pin slew at TT, puts delay cells
 # on the functional hold endpoints left at FF, and routes the changed nets again.
-$(TOP)/eco_route.stamp: $(TOP)/eco.odb flow/eco_route.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
+$(TOP)/eco_route.stamp: $(TOP)/eco.odb flow/eco_route.tcl flow/route_access.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/eco_route.odb: $(TOP)/eco_route.stamp
 	$(call openroad_session,icterine_soa,eco_route_slew,eco_route.tcl,slow)
@@ -235,7 +236,7 @@ $(TOP)/eco_final.odb: $(TOP)/eco_final.stamp
 	$(call openroad_stage,icterine_soa,eco_final,eco.tcl,slow,hold)
 
 # delay cells on the shift-mode hold endpoints that the first ECO pass moved
-$(TOP)/eco_patch.stamp: $(TOP)/eco_final.odb flow/eco_route.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc constraints/icterine_soa.shift.sdc $(FLOW_COMMON) FORCE
+$(TOP)/eco_patch.stamp: $(TOP)/eco_final.odb flow/eco_route.tcl flow/route_access.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc constraints/icterine_soa.shift.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/eco_patch.odb: $(TOP)/eco_patch.stamp
 	$(call openroad_session,icterine_soa,eco_patch_shift,eco_route.tcl,fast)
@@ -243,7 +244,7 @@ $(TOP)/eco_patch.odb: $(TOP)/eco_patch.stamp
 	$(call openroad_session,icterine_soa,eco_patch_report,eco_route.tcl,slow)
 
 # repeaters for slew, second leaf buffers for clock-pin slew and the lane reset register's clock
-$(TOP)/eco_slew.stamp: $(TOP)/eco_patch.odb flow/eco_route.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
+$(TOP)/eco_slew.stamp: $(TOP)/eco_patch.odb flow/eco_route.tcl flow/route_access.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/eco_slew.odb: $(TOP)/eco_slew.stamp
 	$(call openroad_session,icterine_soa,eco_slew_list,eco_route.tcl,slow)
@@ -252,7 +253,7 @@ $(TOP)/eco_slew.odb: $(TOP)/eco_slew.stamp
 	$(call openroad_session,icterine_soa,eco_slew_report,eco_route.tcl,slow)
 
 # the last pass: hold at FF in both modes after the third, and the largest buffer on the channel wires
-$(TOP)/eco_last.stamp: $(TOP)/eco_slew.odb flow/eco_route.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc constraints/icterine_soa.shift.sdc $(FLOW_COMMON) FORCE
+$(TOP)/eco_last.stamp: $(TOP)/eco_slew.odb flow/eco_route.tcl flow/route_access.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc constraints/icterine_soa.shift.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/eco_last.odb: $(TOP)/eco_last.stamp
 	$(call openroad_session,icterine_soa,eco_last_shift,eco_route.tcl,fast)

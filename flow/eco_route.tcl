@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/parasitics.tcl
+source flow/route_access.tcl
 
 # Post-route ECO with new cells, the top only, one corner a session, in four passes. In the first
 # (eco_route), the slow and typical sessions list the drivers to upsize for signal slew at SS and
@@ -615,15 +616,12 @@ foreach inst $changed {
   }
 }
 # The ECO of the 3ba71ef route stopped on the scan enables of u_boundary5 and u_boundary6 registers
-# (DRT-1231), on nets it had not edited, so the boundary registers' scan-enable nets are routed again
-# too. Each spans one boundary's register band.
+# (DRT-1231, flow/route_access.tcl), on nets it had not edited, so the boundary registers' scan-enable
+# nets are routed again too. Each spans one boundary's register band.
 set enables 0
-foreach inst [$block getInsts] {
-  if {![string match u_boundary* [$inst getName]]} continue
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  if {[lsearch -exact $rerouted [$iterm getNet]] < 0} {
-    lappend rerouted [$iterm getNet]
+foreach net [scan_enable_nets u_boundary*] {
+  if {[lsearch -exact $rerouted $net] < 0} {
+    lappend rerouted $net
     incr enables
   }
 }
@@ -646,30 +644,8 @@ foreach rule [$block getNonDefaultRules] {
     if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} { $layer_rule setWidth [$layer getWidth] }
   }
 }
-# The router can stop on a pin without an access point (DRT-1231) on a net that no edit touched, when it
-# rips up a routed net whose pins got no access point. That net's wire is then removed as well and the
-# route is run again. The pin is named only in the router's messages.
-set handled {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $build_dir/$pass.drc.rpt -drc_report_iter_step 5 \
-      -output_maze $build_dir/$pass.maze.log -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
-  set pin [lindex $pins end]
-  if {$attempt >= 8 || ![string match *DRT-1231* $message] || $pin eq "" || [lsearch -exact $handled $pin] >= 0} {
-    error $message
-  }
-  lappend handled $pin
-  set slash [string last / $pin]
-  set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  puts "eco_route: attempt $attempt stopped on $pin, wire of [[$iterm getNet] getName] removed"
-}
+route_with_access_retries eco_route detailed_route -output_drc $build_dir/$pass.drc.rpt \
+  -drc_report_iter_step 5 -output_maze $build_dir/$pass.maze.log -verbose 1
 check_antennas -report_file $build_dir/$pass.antenna.rpt
 step routed
 
