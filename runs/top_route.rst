@@ -548,3 +548,47 @@ and it wrote ``route_start.odb``. The second stage has not run yet. That OpenROA
 a routed database up again was tried on the ORFS gcd design on asap7 in a scratch folder: stopped after
 iteration 1 with 9 violations, its database read again gave 13 violations, which the router kept through
 its iterations 0 to 2, and iteration 3 ended with none.
+
+Second route stage
+~~~~~~~~~~~~~~~~~~
+
+The second stage (``make top-route`` with 12 threads, flow of commit f40ab2f) read ``route_start.odb``
+and stopped at the start of its iteration 0, 5 minutes in, on a pin that had an access point in the
+database::
+
+    [ERROR DRT-1231] Pin u_boundary0/xbar_rdata\[87\]$_DFF_P_/SE does not have access point
+
+Every one of the database's 373,220 signal pins of standard cells holds a preferred access point, and
+the router's pin access found none without one (``#stdCellPinNoAp = 0``), the same figures as in the
+first stage. The post-route ECOs of the 3ba71ef route had stopped in the same way on the scan enables of
+``u_boundary5`` and ``u_boundary6``. Commit a277949 runs the second stage with ``flow/route_more.tcl``,
+which removes the wires of all 184 scan-enable nets of the top (9,965 pins) before the router starts and
+runs it again after any such stop with the wire of the failing pin's net removed, at most eight times.
+``flow/route.tcl`` and the first stage are unchanged. The router then passed that point without a stop.
+
+Its iterations 0 to 18, counted from 0 again, ended with 15,012, 9,875, 9,432, 7,830, 6,066, 5,157,
+4,342, 3,735, 3,221, 2,363, 1,517, 1,116, 889, 717, 597, 576, 405, 516 and 390 violations, in 2 to 19
+minutes each, the later ones the longest. Iteration 0 went up from the first stage's 8,964 with the
+scan-enable nets unrouted. From iteration 10 every marker of the router's reports lies in one patch of
+about 30 x 50 um at x 390 to 420 um and y 230 to 280 um, beside the east edge of ``u_sb6/u_ram``
+(x 360.0 to 393.3 um, y 185.0 to 269.0 um), whose pins face it. Of the 576 markers after iteration 15,
+204 are metal spacing, 182 end-of-line keep-out, 105 shorts and 51 end-of-line spacing, on M1 to M4.
+In the 30 x 60 um box at x 390 to 420 um and y 230 to 290 um, the first stage's database holds 5,594
+crossbar cells (805 um2, 0.14 um2 each on average), 217 cells of the top itself and 26 hold cells. Measured in
+10 um tiles of row area, its cells fill 44% to 94%, the fullest beside the SRAM's edge, so the patch is
+crowded by pins as much as by cell area: the crossbar's small cells, the SRAM's pin escape and the
+wires between them. The tiles
+east of the patch, from x 420 um, are 0% to 19% full, and the database has no fence, region or
+placement blockage there. The census is from ``runs/probes/route_hotspot.tcl`` (``BOX="390 230 420
+290"``) on ``route_start.odb``, a probe that is not part of the flow::
+
+    route_hotspot: u_crossbar                   5594 cells    805.2 um2
+    route_hotspot: top-level cells               217 cells     59.7 um2
+    route_hotspot: hold cells                     26 cells      2.7 um2
+      280 um:   21   32   49   56   18    4
+      270 um:   50   67   51   63   10    2
+      260 um:    -   57   44   54    3    1
+      250 um:    -   66   54   61   19    0
+      240 um:    -   82   47   60    6    2
+      230 um:    -   94   50   49    4    4
+    route_hotspot: columns from x = 380 um

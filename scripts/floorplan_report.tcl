@@ -1,4 +1,4 @@
-# usage: DESIGN=build/flow/soa_lane/floorplan.odb openroad -no_splash -exit scripts/floorplan_report.tcl
+# usage: DESIGN=build/flow/soa_lane/final.odb openroad -no_splash -exit scripts/floorplan_report.tcl
 # The level follows from the database: lane utilization at the lane, lane channels at the top, and the
 # SLVT share at both.
 set design $::env(DESIGN)
