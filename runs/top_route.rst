@@ -592,3 +592,45 @@ placement blockage there. The census is from ``runs/probes/route_hotspot.tcl`` (
       240 um:    -   82   47   60    6    2
       230 um:    -   94   50   49    4    4
     route_hotspot: columns from x = 380 um
+
+Iterations 19 and 20 ended with 376 and 359 violations, about 10 minutes each, in the same patch. At
+that pace the route would not have ended within the session, and its database is written only when the
+router ends, so the stage was stopped during iteration 21 (3 h 14 min after it started).
+
+Placement trials against the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The log of the placement of 8f2e282 shows the patch forming in the global placement: its overflow fell
+to 20% by iteration 340, stayed there while the wire length fell by a sixth, then diverged, and the
+placer went back to its snapshot at 10.9%. No routability or timing-driven round ran. The top's cells
+fill about 13% of the free area at placement (11,692 um2 of cells in 89,540 um2 between the macros),
+so there is room beside the patch, as the empty tiles east of it show.
+
+Two changes to the top's placement were tried on that build's grid database with 12 threads, each in
+a working copy of ``flow/place.tcl`` that was not committed:
+
+- Two sites of padding on each side of the crossbar's 8,595 cells (``set_placement_padding``) and
+  ``global_placement -routability_driven``. The placer ran 12 rounds of cell inflation, its weighted
+  congestion going from 2.24 to 1.04, ended above its target, and the placement that followed grew to
+  20 times the wire length (4.1e7 um) at over 50% overflow with the density penalty above 1e3. It was
+  stopped.
+- The padding alone. Global placement went exactly as before (the same overflow at every tenth
+  iteration and the same divergence at iteration 370), since the padding binds only the detailed
+  placement, and legalization with it left the patch as it was. ``runs/probes/route_hotspot.tcl`` on
+  that placement (``BOX="390 230 420 290"``) counts 5,509 crossbar cells in the box, with tiles up to
+  84% full beside the SRAM and under 20% east of it::
+
+      route_hotspot: u_crossbar                   5509 cells    791.2 um2
+        280 um:   13   29   50   53   17    3
+        270 um:   30   63   53   59   11    1
+        260 um:    -   53   48   53    3    1
+        250 um:    -   60   54   59   16    0
+        240 um:    -   74   51   57    7    1
+        230 um:    -   84   51   49    3    4
+
+Neither change is in the flow. The patch is left to a change that makes global placement spread the
+crossbar, or to a floorplan that gives the SRAM's pin edge more room, and none has been found. The
+top's build was placed again with the committed ``flow/place.tcl``. That placement differs from the
+first in one cell's mirroring (43,001 mirrored against 43,002, wire length 1,957,642.6 um against
+1,957,642.7 um after legalization), so its database differs from the one the first route stage was
+built on, and the stages after placement run again from it.
