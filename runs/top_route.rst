@@ -593,7 +593,10 @@ placement blockage there. The census is from ``runs/probes/route_hotspot.tcl`` (
       230 um:    -   94   50   49    4    4
     route_hotspot: columns from x = 380 um
 
-Iterations 19 and 20 ended with 376 and 359 violations, about 10 minutes each, in the same patch. At
+Iterations 19 and 20 ended with 376 and 359 violations, about 10 minutes each, in the same patch. The
+full route of 3ba71ef (counted from 0 in one stage, section Repair on global routes above) had its late
+markers in the same window beside ``u_sb6`` and ended with 301 after iteration 14 and 97 after
+iteration 20, against 597 and 359 after the second stage's iterations 14 and 20 here. At
 that pace the route would not have ended within the session, and its database is written only when the
 router ends, so the stage was stopped during iteration 21 (3 h 14 min after it started).
 
@@ -627,6 +630,12 @@ a working copy of ``flow/place.tcl`` that was not committed:
         250 um:    -   60   54   59   16    0
         240 um:    -   74   51   57    7    1
         230 um:    -   84   51   49    3    4
+
+The spine holds ten pairs of banks in two rows: ``u_cbN/u_ram`` (fakeram_256x128, 267 connected pins)
+and, east of each of the first eight, ``u_sbN/u_ram`` (fakeram7_256x256 mirrored, 523 connected pins
+on its east edge). The patch lies in the south row between the east edge of ``u_sb6/u_ram`` (x 393.3
+um) and the west edge of ``u_cb8/u_ram`` (x 495.1 um); of the 576 markers after iteration 15, all but
+two (at x 280 um, y 350 to 370 um) lay beside it. Why the crossbar gathers at that bank alone was not traced.
 
 Neither change is in the flow. The patch is left to a change that makes global placement spread the
 crossbar, or to a floorplan that gives the SRAM's pin edge more room, and none has been found. The
