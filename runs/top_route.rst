@@ -609,8 +609,8 @@ placer went back to its snapshot at 10.9%. No routability or timing-driven round
 fill about 13% of the free area at placement (11,692 um2 of cells in 89,540 um2 between the macros),
 so there is room beside the patch, as the empty tiles east of it show.
 
-Two changes to the top's placement were tried on that build's grid database with 12 threads, each in
-a working copy of ``flow/place.tcl`` that was not committed:
+Three changes to the top's placement were tried on that build's grid database, each in a working copy
+of ``flow/place.tcl`` that was not committed, the first two with 12 threads and the third with 2:
 
 - Two sites of padding on each side of the crossbar's 8,595 cells (``set_placement_padding``) and
   ``global_placement -routability_driven``. The placer ran 12 rounds of cell inflation, its weighted
@@ -631,15 +631,22 @@ a working copy of ``flow/place.tcl`` that was not committed:
         240 um:    -   74   51   57    7    1
         230 um:    -   84   51   49    3    4
 
-The spine holds ten pairs of banks in two rows: ``u_cbN/u_ram`` (fakeram_256x128, 267 connected pins)
-and, east of each of the first eight, ``u_sbN/u_ram`` (fakeram7_256x256 mirrored, 523 connected pins
-on its east edge). The patch lies in the south row between the east edge of ``u_sb6/u_ram`` (x 393.3
-um) and the west edge of ``u_cb8/u_ram`` (x 495.1 um); of the 576 markers after iteration 15, all but
-two (at x 280 um, y 350 to 370 um) lay beside it. Why the crossbar gathers at that bank alone was not traced.
+- Two sites of padding on each side of every cell of the top in global placement (``global_placement
+  -pad_left 2 -pad_right 2``), which raised the movable area the placer sees from 11,692 to 16,809 um2.
+  The overflow stalled again, at 21% to 23% from iteration 340, the placer diverged at iteration 370
+  as before and went back to a snapshot at 25%, and the run was stopped there.
 
-Neither change is in the flow. The patch is left to a change that makes global placement spread the
-crossbar, or to a floorplan that gives the SRAM's pin edge more room, and none has been found. The
-top's build was placed again with the committed ``flow/place.tcl``. That placement differs from the
+The spine holds, in two rows, ten banks ``u_cbN/u_ram`` (fakeram_256x128, 267 connected pins) and
+eight ``u_sbN/u_ram`` (fakeram7_256x256 mirrored, 523 connected pins on its east edge), each of the
+eight against the east edge of one of the ten. The patch lies in the south row between the east edge of ``u_sb6/u_ram`` (x 393.3
+um) and the west edge of ``u_cb8/u_ram`` (x 495.1 um); of the 576 markers after iteration 15, all but
+two (at x 280 um, y 350 to 370 um) lay beside it. Why the crossbar gathers at that bank alone was
+not traced.
+
+None of the three changes is in the flow. The stall at about 20% overflow survived every change, so
+its cause lies outside the crossbar's cell sizes and was not found. The patch is left to a change that
+makes global placement spread the crossbar, or to a floorplan that gives the SRAM's pin edge more
+room, and none has been found. The top's build was placed again with the committed ``flow/place.tcl``. That placement differs from the
 first in one cell's mirroring (43,001 mirrored against 43,002, wire length 1,957,642.6 um against
 1,957,642.7 um after legalization), so its database differs from the one the first route stage was
 built on, and the stages after placement run again from it.
