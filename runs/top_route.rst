@@ -644,7 +644,25 @@ two (at x 280 um, y 350 to 370 um) lay beside it. Why the crossbar gathers at th
 not traced.
 
 None of the three changes is in the flow. The stall at about 20% overflow survived every change, so
-its cause lies outside the crossbar's cell sizes and was not found. The patch is left to a change that
+its cause lies outside the crossbar's cell sizes and was not found. It is not what makes the patch,
+though. The global placement alone, written before any repair or legalization (a working copy of
+``flow/place.tcl`` that stops after ``global_placement``, 3 threads), already puts 5,503 crossbar cells
+in the box, at 42% to 61% of the row area in each tile, under the placer's 65% target, with the tiles
+east of it at 0% to 13%::
+
+    route_hotspot: u_crossbar                   5503 cells    764.5 um2
+      280 um:   12   26   45   53   11    1
+      270 um:   29   43   48   60    1    0
+      260 um:    -   49   42   52    0    0
+      250 um:    -   53   52   61   13    0
+      240 um:    -   51   44   59    1    0
+      230 um:    -   46   42   46    1    0
+
+Measured in 10 um tiles against the area that the macros leave free (``runs/probes/tile_overflow.tcl``
+with ``DENSITY=0.65`` on that database), only 22.6 um2 of the 11,692 um2 of cells lie above 65%
+anywhere on the die, so the 10.9% overflow at which the placer stops is
+spread over its 0.6 um bins. The patch is as dense as the target allows: the wires pull the crossbar
+to the SRAM's pins, and 65% of the area in pin-dense cells is more than the router clears quickly. The patch is left to a change that
 makes global placement spread the crossbar, or to a floorplan that gives the SRAM's pin edge more
 room, and none has been found. The top's build was placed again with the committed ``flow/place.tcl``. That placement differs from the
 first in one cell's mirroring (43,001 mirrored against 43,002, wire length 1,957,642.6 um against
