@@ -667,14 +667,15 @@ to the SRAM's pins, and 65% of the area in pin-dense cells is more than the rout
 A global placement at a 45% target (the same working copy, 3 threads) diverged at iteration 370 as
 well, and went back to its snapshot of iteration 255 at 24.8% overflow, before the cells had spread:
 the box then held 1,493 crossbar cells, with two tiles at its north-west corner at 248% and 480% of
-their row area. So the fall-back to an early snapshot, which every placement here without routability rounds
-took at iteration 370, stands between a lower target and a spread crossbar. With the fall-back
+their row area. So the fall-back to an early snapshot, which every placement here without routability
+rounds took at iteration 370, stands between a lower target and a spread crossbar. With the fall-back
 turned off (``-disable_revert_if_diverge``, 45% target), the placer stops with an error at the same
 iteration::
 
-    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value. The patch is left to a change that
-makes global placement spread the crossbar, or to a floorplan that gives the SRAM's pin edge more
-room, and none has been found. The top's build was placed again with the committed ``flow/place.tcl``. That placement differs from the
-first in one cell's mirroring (43,001 mirrored against 43,002, wire length 1,957,642.6 um against
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The patch is left to a change that makes global placement spread the crossbar, or to a floorplan that
+gives the SRAM's pin edge more room, and none has been found. The top's build was placed again with the
+committed ``flow/place.tcl``. That placement differs from the first in one cell's mirroring (43,001 mirrored against 43,002, wire length 1,957,642.6 um against
 1,957,642.7 um after legalization), so its database differs from the one the first route stage was
 built on, and the stages after placement run again from it.
