@@ -123,8 +123,14 @@ if {$level eq "icterine_soa"} {
   }
 }
 
-set density [expr {$level eq "soa_lane" ? 0.68 : 0.65}]
-global_placement -density $density
+# The top's target is 45% with a slower rise of the density penalty (max_phi_coef 1.03, against 1.05).
+# At 65% the crossbar's small cells sat at the target beside the pin edge of u_sb6/u_ram, where the
+# detailed route spent hours of late iterations, and at the default rise the placer diverged near its
+# 370th iteration and fell back to a snapshot before the cells had spread (runs/top_route.rst, section
+# Placement trials against the patch).
+set density [expr {$level eq "soa_lane" ? 0.68 : 0.45}]
+set placement_options [expr {$level eq "soa_lane" ? {} : {-max_phi_coef 1.03}}]
+global_placement -density $density {*}$placement_options
 
 # lane pins in the order of their cells
 if {$level eq "soa_lane"} {
@@ -247,7 +253,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$level eq "icterine_soa"} {
-  global_placement -incremental -density $density
+  global_placement -incremental -density $density {*}$placement_options
   estimate_parasitics -placement
 }
 # Every failing endpoint is repaired, with a margin for the tree and the routes to come.
