@@ -44,6 +44,7 @@ top, 8f2e282        place           -19.2     -0.05      +15.7
 top, 8f2e282        grt_hold        +16.3     0          +19.9       0
 top, f40ab2f        route_start                                      0          8,964
 top, a277949        route, stopped                                   0          359
+top, 1fcd5cf        place           -19.8     -0.05      +20.9
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -67,7 +68,8 @@ RTL and lane, at placement (hold at SS, since the hold stage had not run) and af
 routes, with the flow's timing at SS (top_route.rst, section Layout on the reset mends). The row of
 f40ab2f is the first stage of its detailed route, stopped after iteration 3 with the router's count,
 and that of a277949 the second stage, stopped during its iteration 21 with the count after iteration 20
-(top_route.rst, section Second route stage).
+(top_route.rst, section Second route stage). The top row of 1fcd5cf is the placement at a 45% target
+(top_route.rst, section Placement trials against the patch), with hold at SS as for 8f2e282.
 
 The top row of 1e379b4 is the placed top with the new grid and bump map of runs/top_ir.rst (area without
 taps), whose static drop estimate is 9.6 mV on VDD and 11.2 mV on VSS against 17.5 mV.

@@ -674,8 +674,31 @@ iteration::
 
     [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
 
-The patch is left to a change that makes global placement spread the crossbar, or to a floorplan that
-gives the SRAM's pin edge more room, and none has been found. The top's build was placed again with the
-committed ``flow/place.tcl``. That placement differs from the first in one cell's mirroring (43,001 mirrored against 43,002, wire length 1,957,642.6 um against
-1,957,642.7 um after legalization), so its database differs from the one the first route stage was
-built on, and the stages after placement run again from it.
+At the 45% target with the density penalty rising more slowly (``-max_phi_coef 1.03`` against the
+default 1.05, same working copy, 3 threads), the placer did not diverge. It went on to iteration 780
+and stopped at its 10% overflow with 1,829,383 um of wire, against 1,919,820 um in the snapshot that
+the 65% placement falls back to. The box now holds 2,589 crossbar cells, no tile of it above 39% of its
+row area, and the cells have spread into the tiles east of it; 3.6 um2 of cells lie above 45% of the
+free area over the whole die (``runs/probes/tile_overflow.tcl`` with ``DENSITY=0.45``)::
+
+    route_hotspot: u_crossbar                   2589 cells    356.0 um2
+      290 um:   36   38   38   37   29    1
+      280 um:   37   36   38   36   35    7
+      270 um:   34   37   38   39   38   16
+      260 um:    -   35   37   37   38   15
+      250 um:    -    3   15   18   18    4
+      240 um:    -    5    2    1    0    0
+      230 um:    -    2    1    0    0    0
+
+Commit 1fcd5cf makes the top's global placement 45% with ``-max_phi_coef 1.03`` in
+``flow/place.tcl``, for both its first and its incremental call, and the top's build was placed with it
+(12 threads, the same global placement to every printed figure). After repair and legalization the box
+holds 2,634 crossbar cells, no tile of it above 47% of its row area. The placement's worst setup slack
+at SS with ideal clocks is -19.8 ps on 4 endpoints (TNS -48.8 ps), against -19.2 ps before, and
+``scripts/check_floorplan.tcl`` passes on it (``check_floorplan: clean``). Whether the patch now
+routes faster has not been seen: no stage after placement has run on this placement.
+
+Before that change, the top's build was placed again with the committed ``flow/place.tcl``. That
+placement differs from the first in one cell's mirroring (43,001 mirrored against 43,002, wire length
+1,957,642.6 um against 1,957,642.7 um after legalization), so even without the change the stages after
+placement would have had to run again.
