@@ -696,7 +696,13 @@ Commit 1fcd5cf makes the top's global placement 45% with ``-max_phi_coef 1.03`` 
 holds 2,634 crossbar cells, no tile of it above 47% of its row area. The placement's worst setup slack
 at SS with ideal clocks is -19.8 ps on 4 endpoints (TNS -48.8 ps), against -19.2 ps before, and
 ``scripts/check_floorplan.tcl`` passes on it (``check_floorplan: clean``). Whether the patch now
-routes faster has not been seen: no stage after placement has run on this placement.
+routes faster has not been seen: no stage after placement has run on this placement. Its picture,
+with the crossbar's cells spread across the middle of the spine and east past ``u_sb6``, is
+runs/pictures/icterine_soa_place_45.png (written by the place stage's ``flow/picture.py``).
+
+.. image:: pictures/icterine_soa_place_45.png
+   :width: 400
+   :alt: icterine_soa placed at a 45% target
 
 Before that change, the top's build was placed again with the committed ``flow/place.tcl``. That
 placement differs from the first in one cell's mirroring (43,001 mirrored against 43,002, wire length
