@@ -197,7 +197,7 @@ Findings on the fixed plan
      - medium
      - Rewriting a held port's entries during traffic could still mix two sets
        of corrections, and deferring the port's loads while its update bit was
-       set could keep a lane past 3,400 cycles.
+       set could keep a lane past its cycle budget.
      - Software writes a staging buffer, and ``COMMIT`` copies it into ``TBL``
        in 16 consecutive clk_qtr cycles between loads. A load waits for a copy
        at most 16 clk_qtr cycles (64 core cycles).

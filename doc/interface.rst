@@ -239,7 +239,11 @@ the following holds:
 ``CTRL.enable`` write of 1 has completed, and at most two clk_half cycles after
 the last beat of a packet that frees a bank has left on ``m_axis_aln``, when
 nothing else holds it low. Under output backpressure the bank is freed, and
-``tready`` can rise, before that beat leaves.
+``tready`` can rise, before that beat leaves. ``tready`` falls at most two
+clk_qtr cycles and one clk_half cycle after a ``CTRL.enable`` write of 0 has
+completed, and at most one pclk cycle more after ``presetn`` falls. A capture
+whose first beat is taken before then is taken whole, and ``tready`` falls
+after its ``tlast``.
 
 The writer starts again at word 0 after every ``tlast``. A capture whose
 ``tlast`` comes before beat 128 is discarded. A capture that reaches beat 128
@@ -298,7 +302,7 @@ use of ``TBL`` and on a ``COMMIT`` copy in progress.
      - 25, or 27 after a family access
    * - family register or ``TBL_LO`` while the family is in reset
      -
-     - 1, with ``apb_pslverr`` high
+     - 1, or 3 after a family access, with ``apb_pslverr`` high
 
 A family access made after ``presetn`` can also wait for a ``COMMIT`` copy
 that the reset left running (see A reset in mid-transfer).
@@ -651,8 +655,7 @@ the committed port uses one whole set of entries, chosen by whether its load
 starts before or after the copy. The testbench gets a known packet by writing
 the staging buffer, writing ``COMMIT`` and waiting for its completion before
 the capture's ``tlast``. Among captures already in flight the order is free.
-While the copy runs, a load waits at most 16 clk_qtr cycles, which keeps the
-lane within its 3,400-cycle budget.
+While the copy runs, a load waits at most 16 clk_qtr cycles (64 core cycles).
 
 Lane ports
 ----------

@@ -466,8 +466,8 @@ port accepts a transfer while the logic behind it is in reset.
      - keep running
 
 While the family is in reset, an APB access to a family register or to ``TBL``
-completes after one wait state with ``apb_pslverr`` high, and the pclk
-registers keep working. The register block sees the family's reset through a
+completes after one wait state, or up to three after a family access, with
+``apb_pslverr`` high, and the pclk registers keep working. The register block sees the family's reset through a
 two-flop synchroniser on pclk, so an access shortly after the family leaves
 reset can still complete with ``apb_pslverr`` high and no effect
 (*Icterine-SOA interface*, section First access after each reset). While ``presetn`` is low the register block ignores ``apb_psel`` and
