@@ -243,7 +243,7 @@ $(TOP)/eco_patch.odb: $(TOP)/eco_patch.stamp
 	$(call openroad_stage,icterine_soa,eco_patch,eco_route.tcl,fast)
 	$(call openroad_session,icterine_soa,eco_patch_report,eco_route.tcl,slow)
 
-# repeaters for slew, second leaf buffers for clock-pin slew and the lane reset register's clock
+# repeaters for slew and second leaf buffers for clock-pin slew
 $(TOP)/eco_slew.stamp: $(TOP)/eco_patch.odb flow/eco_route.tcl flow/route_access.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/eco_slew.odb: $(TOP)/eco_slew.stamp

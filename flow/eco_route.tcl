@@ -9,8 +9,8 @@ source flow/route_access.tcl
 # endpoints that no Vt swap of eco.tcl can reach (lane outputs wired straight into SRAM write ports and
 # boundary registers), legalizes the changed cells alone, routes the changed nets again and extracts.
 # The second (eco_patch) runs on the Vt swaps that follow and puts delay cells on the shift-mode hold
-# endpoints. The third (eco_slew) puts repeaters on the nets still near the slew limit, gives clock pins
-# over their limit a leaf buffer nearer to them, and moves the lane reset register to an earlier clock.
+# endpoints. The third (eco_slew) puts repeaters on the nets still near the slew limit and gives clock
+# pins over their limit a leaf buffer nearer to them.
 # The fourth (eco_last) repairs hold at FF in both modes after the third and puts the largest buffer on
 # the wires still over the slew limit. A slow session reports on each pass's extraction.
 set stage $::env(STAGE)
@@ -574,22 +574,6 @@ if {$pass eq "eco_slew"} {
   }
 }
 
-# lane reset register two delay cells earlier
-# Flat timing at SS missed setup by 10.2 ps from u_clkrst/lane_rst_n into u_lane4, whose path inside the
-# lane is longer than its view gives. The register's clock is taken from the seventh of the ten delay
-# cells of the band tap, about 52 ps earlier at SS. Its paths into the lanes keep over 200 ps of hold
-# slack at FF, and those into it gain hold.
-if {$pass eq "eco_slew"} {
-  set register [$block findInst {u_clkrst/lane_rst_n$_DFF_P_}]
-  set delay [$block findInst clk_core_tap_band_delay_7]
-  if {$register eq "NULL" || $delay eq "NULL"} { error "eco_route: lane reset register or band delay cell missing" }
-  set clock_pin [$register findITerm CLK]
-  set earlier [[$delay findITerm Y] getNet]
-  lappend rerouted [$clock_pin getNet] $earlier
-  $clock_pin disconnect
-  $clock_pin connect $earlier
-  puts "eco_route: u_clkrst/lane_rst_n clocked from [$earlier getName]"
-}
 step "cells inserted"
 
 
