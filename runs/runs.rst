@@ -45,6 +45,9 @@ top, 8f2e282        grt_hold        +16.3     0          +19.9       0
 top, f40ab2f        route_start                                      0          8,964
 top, a277949        route, stopped                                   0          359
 top, 1fcd5cf        place           -19.8     -0.05      +20.9
+top, e02a6fb        grt_hold        +21.0     0          +3.6        0
+top, 1fef32a        route           -9.8      -0.01                  0          0
+top, 83c7dc9        ECO slew        +23.3     0          +7.5                   0
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -115,3 +118,10 @@ The top row of fc29d01 is the same database after the third and fourth passes of
 the deck's judged rules. The lane row of 66c2c07 is the overlapped packet held on the branch thr-lane,
 built through the lane's ECO at 8 threads, with the flow's timing at SS on sign-off's extraction
 (throughput.rst, section Overlapped packet).
+
+The top rows of e02a6fb, 1fef32a and 83c7dc9 are the placement of 1fcd5cf carried through trees, hold
+repair and global route, the two-stage detailed route and the post-route ECO passes through
+``eco_slew`` (top_route.rst, section Route of the spread placement), with the flow's timing: at SS on
+global routes for grt_hold, with hold at FF in functional mode; on sign-off's extraction at SS for the
+route and for the ECO, whose hold column is functional hold at FF. Its sign-off run had not ended when
+these rows were written.
