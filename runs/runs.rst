@@ -48,6 +48,7 @@ top, 1fcd5cf        place           -19.8     -0.05      +20.9
 top, e02a6fb        grt_hold        +21.0     0          +3.6        0
 top, 1fef32a        route           -9.8      -0.01                  0          0
 top, 83c7dc9        ECO slew        +23.3     0          +7.5                   0
+top, 117ab80        signoff         +23.3     0          +6.5        0          0 (0)    15,550
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -123,5 +124,5 @@ The top rows of e02a6fb, 1fef32a and 83c7dc9 are the placement of 1fcd5cf carrie
 repair and global route, the two-stage detailed route and the post-route ECO passes through
 ``eco_slew`` (top_route.rst, section Route of the spread placement), with the flow's timing: at SS on
 global routes for grt_hold, with hold at FF in functional mode; on sign-off's extraction at SS for the
-route and for the ECO, whose hold column is functional hold at FF. Its sign-off run had not ended when
-these rows were written.
+route and for the ECO, whose hold column is functional hold at FF. The row of 117ab80 is the full
+sign-off run of that final database.

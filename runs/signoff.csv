@@ -1,21 +1,21 @@
 name,figure,value
-icterine_soa,bench_capture_interval_cycles,328
+icterine_soa,bench_capture_interval_cycles,328.5
 icterine_soa,bench_delay_error_msamples,13
 icterine_soa,bench_gain_error_mdb,20
 icterine_soa,bench_lane_capture_cycles,2628
-icterine_soa,cell_area_um2,15650.3
+icterine_soa,cell_area_um2,15550.1
 icterine_soa,core_area_um2,340701
 icterine_soa,die_area_um2,345764
-icterine_soa,excepted_endpoints,400
+icterine_soa,excepted_endpoints,402
 icterine_soa,exceptions,14
-icterine_soa,hold_slack_ns,0.008159
+icterine_soa,hold_slack_ns,0.006541
 icterine_soa,max_delays_ns,14.4445
 icterine_soa,period_ns,0.8889
-icterine_soa,power_mw,563.601
-icterine_soa,setup_slack_ns,0.000588
-icterine_soa,synth_cells,87355
-icterine_soa,timed_endpoints,53385
-icterine_soa,wire_length_um,2.17616e+06
+icterine_soa,power_mw,125.609
+icterine_soa,setup_slack_ns,0.023296
+icterine_soa,synth_cells,87745
+icterine_soa,timed_endpoints,53389
+icterine_soa,wire_length_um,2.13535e+06
 soa_lane,bench_capture_interval_cycles,328.5
 soa_lane,bench_delay_error_msamples,13
 soa_lane,bench_gain_error_mdb,20
