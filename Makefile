@@ -151,6 +151,9 @@ top-check: $(TOP)/place.odb
 
 # clock tree, routing and GDS of each level
 # cts, grt and route follow place in a chain of their own stamps, so a level can start again at any of them.
+# The GDS follows a stamp too, not file dates: a new checkout dates flow/gds.sh after the build's GDS, and
+# a lane GDS written again from the same database is a file that no lane sign-off run has judged, which
+# leaves the top's levels check open.
 # The top's tree reads the routed lane's insertion delay, timed on sign-off's extraction.
 define late_stages
 $(1)/cts.stamp: $(1)/place.odb flow/cts.tcl flow/balance.tcl flow/clock.tcl flow/scan.tcl constraints/$(2).func.sdc $$(FLOW_COMMON) $(4) FORCE
@@ -184,7 +187,9 @@ $(1)/eco.odb: $(1)/eco.stamp
 	$$(call openroad_stage,$(2),eco_fast,eco.tcl,fast,hold)
 	$$(call openroad_stage,$(2),eco,eco.tcl,slow,hold)
 
-$(1)/final.gds: $(1)/$(or $(6),eco).odb flow/gds.sh $(3)
+$(1)/gds.stamp: $(1)/$(or $(6),eco).odb flow/gds.sh $(3) FORCE
+	$$(stamp)
+$(1)/final.gds: $(1)/gds.stamp
 	cp $(1)/$(or $(6),eco).odb $(1)/final.odb
 	cp $(1)/$(or $(6),eco).def $(1)/final.def
 	cp $(1)/$(or $(6),eco).v $(1)/final.v
