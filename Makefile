@@ -198,7 +198,7 @@ $(1)/final.odb: $(1)/final.gds
 endef
 
 $(eval $(call late_stages,$(LANE),soa_lane,))
-$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/route_start.odb,eco_slew,route_more.tcl))
+$(eval $(call late_stages,$(TOP),icterine_soa,$(LANE)/soa_lane.lef $(LANE)/final.gds,$(LANE)/eco.latency.rpt,$(TOP)/route_start.odb,eco_wire,route_more.tcl))
 $(LANE)/eco.latency.rpt: $(LANE)/eco.odb
 
 # Before routing, the top repairs slew at the slow corner on its global routes, hold at the fast corner
@@ -257,8 +257,16 @@ $(TOP)/eco_slew.odb: $(TOP)/eco_slew.stamp
 	$(call openroad_stage,icterine_soa,eco_slew,eco_route.tcl,fast)
 	$(call openroad_session,icterine_soa,eco_slew_report,eco_route.tcl,slow)
 
-# the last pass: hold at FF in both modes after the third, and the largest buffer on the channel wires;
-# it ran at commit fc29d01 and is outside the top's chain, which ends at eco_slew
+# upper-layer routing of the channel wires still over the slew limit after the third pass
+$(TOP)/eco_wire.stamp: $(TOP)/eco_slew.odb flow/eco_wire.tcl flow/route_access.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/eco_wire.odb: $(TOP)/eco_wire.stamp
+	$(call openroad_session,icterine_soa,eco_wire_list,eco_wire.tcl,slow)
+	$(call openroad_stage,icterine_soa,eco_wire,eco_wire.tcl,fast)
+	$(call openroad_session,icterine_soa,eco_wire_report,eco_wire.tcl,slow)
+
+# the fourth pass: hold at FF in both modes after the third, and the largest buffer on the channel wires;
+# it ran at commit fc29d01 and is outside the top's chain, which ends at eco_wire
 $(TOP)/eco_last.stamp: $(TOP)/eco_slew.odb flow/eco_route.tcl flow/route_access.tcl flow/parasitics.tcl constraints/icterine_soa.func.sdc constraints/icterine_soa.shift.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/eco_last.odb: $(TOP)/eco_last.stamp
