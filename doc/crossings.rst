@@ -549,3 +549,71 @@ budget:
      - 29.5
      - 15.9
      - 30.3
+
+Results on the top finished by eco_wire
+---------------------------------------
+
+Both reports ran again on sign-off's netlist and SPEF of the top of the
+current RTL, finished by the post-route ECO passes through ``eco_wire``
+(commit c411c1a), and on the lane rebuilt from the RTL of e84cf45. The
+excerpts in ``runs/crossings`` were written at commit c411c1a. Both corners
+pass, with every class that must have paths timed, the four ``across``
+classes empty and no slack below zero:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - SS
+     - FF
+   * - worst crossing setup
+     - +64.3 (``core_half_top``)
+     - +333.2 (``half_core_top``)
+   * - worst crossing hold
+     - +9.4 (lane 7 to top)
+     - +2.9 (lane 5 to top)
+   * - ``div_start`` stages, setup (lane 7 the worst at SS, lane 4 at FF)
+     - +81.3
+     - +365.4
+   * - ``div_start`` stages, hold
+     - +41.1
+     - +16.3
+   * - restart register clock spread
+     - 64.1
+     - 42.0
+
+The crossing-register skew of each lane, in ps, stays within the 100 ps
+budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 10 10 10
+
+   * - corner
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - lane 4
+     - lane 5
+     - lane 6
+     - lane 7
+   * - SS
+     - 88.3
+     - 42.4
+     - 35.6
+     - 26.9
+     - 88.0
+     - 37.0
+     - 36.3
+     - 41.1
+   * - FF
+     - 51.4
+     - 20.1
+     - 20.4
+     - 25.6
+     - 52.3
+     - 15.4
+     - 18.3
+     - 30.8

@@ -10,8 +10,8 @@ in *Icterine-SOA interface*, and the design itself in *Icterine-SOA
 specification*.
 
 Both levels have been routed and run through sign-off, and neither has passed
-it (the top's latest full sign-off is of commit 4039f60, on the route finished by the fourth post-route
-ECO pass of fc29d01). Every measured figure below therefore names the run that made it,
+it (the top's latest full sign-off is of commit c411c1a, on the route finished by the post-route ECO
+passes through ``eco_wire``). Every measured figure below therefore names the run that made it,
 and figures that only the final database can give are marked as such. The
 open items are listed in Open items.
 
@@ -411,12 +411,11 @@ restart under the same rule. A gate-level simulation of the routed netlists
 the new phase on edge E + 4 after each of seven pulses. The timing of the
 distribution to the nine restart registers is reported by ``make
 div-start-report`` on sign-off's netlists and parasitics (*Icterine-SOA synchronous crossings*,
-section Divider restart timing). On the top after the fourth post-route ECO
-pass of fc29d01 every stage meets setup and hold at both corners, the stage to
-``u_lane4/u_div/start_q`` with the least setup slack (+23.1 ps at SS). The
-clock arrivals at the nine restart registers lie within 81.0 ps of each other
-at SS and 42.0 ps at FF. On the routed top of 350f82f that stage had missed
-setup by 1.7 ps at SS.
+section Divider restart timing). On the top finished by the ``eco_wire`` pass
+of c411c1a every stage meets setup and hold at both corners, the stage to lane
+7's restart register with the least setup slack (+81.3 ps at SS). The clock
+arrivals at the nine restart registers lie within 64.1 ps of each other at SS
+and 42.0 ps at FF.
 
 Reset and start sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,17 +470,19 @@ Clock insertion and skew
 ------------------------
 
 The clock table is measured on the databases of the hand-off views, the
-top finished by the fourth post-route ECO pass of commit fc29d01 and the lane
-of commit c32fc25, with sign-off's SPEF of each corner. Neither database is signed off. Insertion counts from the
-``clk_core`` port and is the latest rising arrival at each register's clock
-pin, with the constraints' late derate. Skew is the spread between the latest
-and the earliest register of a domain. The sources are
-``scripts/clock_report.tcl`` (``make clock-report``),
+top finished by the ``eco_wire`` pass of commit c411c1a and the lane rebuilt
+from the RTL of e84cf45, with sign-off's SPEF of each corner. Neither database
+is signed off. Insertion counts from the ``clk_core`` port and is the latest
+rising arrival at each register's clock pin, with the constraints' late
+derate. Skew is the spread between the latest and the earliest register of a
+domain. The sources are ``scripts/clock_report.tcl`` (``make clock-report``),
 ``scripts/crossing_report.tcl`` (``make crossing-report``, *Icterine-SOA
 synchronous crossings*) and ``scripts/flat_timing.tcl`` (``make
-flat-timing``), each run on these databases at commit 4039f60
-(runs/top_route.rst, section Third and fourth passes). The budgets are those of *Icterine-SOA specification*,
-section Clock insertion and skew.
+flat-timing``), each run on these databases at commit c411c1a
+(runs/top_route.rst, section Upper-layer routing of the channel wires); the
+lane's figures from its own pin are those of its clock report at 0ac9f31,
+on the same lane database. The budgets are those of *Icterine-SOA
+specification*, section Clock insertion and skew.
 
 .. list-table::
    :header-rows: 1
@@ -493,24 +494,24 @@ section Clock insertion and skew.
      - FF
    * - top clk_core registers
      - insertion 595 ps, skew 100 ps
-     - 587.9 to 690.8 ps, mean 651.9, skew 102.9 ps (over budget)
-     - 401.2 to 477.1 ps, mean 438.4, skew 75.9 ps
+     - 613.4 to 689.2 ps, mean 662.8, skew 75.8 ps (over budget)
+     - 408.8 to 472.0 ps, mean 445.8, skew 63.2 ps
    * - top clk_half registers
      - insertion 714 ps, skew 100 ps
-     - 641.6 to 691.9 ps, mean 670.7, skew 50.2 ps
-     - 425.9 to 469.8 ps, mean 450.2, skew 43.9 ps
+     - 642.1 to 693.2 ps, mean 665.3, skew 51.1 ps
+     - 419.1 to 462.1 ps, mean 444.0, skew 43.0 ps
    * - top clk_qtr registers
      - insertion 714 ps, skew 100 ps
-     - 620.8 to 682.4 ps, mean 644.8, skew 61.5 ps
-     - 406.0 to 449.4 ps, mean 429.2, skew 43.4 ps
+     - 632.4 to 681.2 ps, mean 645.9, skew 48.8 ps
+     - 416.0 to 449.0 ps, mean 429.0, skew 33.0 ps
    * - SRAM clock pins
      - none of their own
-     - 643.4 to 713.7 ps
-     - 418.6 to 486.7 ps
+     - 655.9 to 700.4 ps
+     - 429.1 to 471.2 ps
    * - lane clock pins
      - plan 250 ps
-     - 340.8 to 394.9 ps (over plan)
-     - 242.5 to 290.4 ps (over plan)
+     - 337.4 to 392.3 ps (over plan)
+     - 239.5 to 287.9 ps (over plan)
    * - lane clk_core, from the lane pin
      - plan 300 ps, skew 80 ps
      - 266.3 to 318.4 ps, mean 284.2, skew 52.1 ps
@@ -521,24 +522,24 @@ section Clock insertion and skew.
      - 165.0 to 197.0 ps, mean 178.8, skew 32.0 ps
    * - lane registers, from the top's port
      - 595 ps (clk_core), 714 ps (clk_half)
-     - clk_core 661.2 to 713.3 ps (over budget), clk_half 675.7 to 707.6 ps
-     - clk_core 448.6 to 485.8 ps, clk_half 455.4 to 487.4 ps
+     - clk_core 658.6 to 710.7 ps (over budget), clk_half 673.1 to 705.0 ps
+     - clk_core 446.1 to 483.3 ps, clk_half 452.9 to 484.9 ps
    * - crossings within the top
      - skew 100 ps
-     - 35.9 to 60.6 ps over the six clock pairs
-     - 26.8 to 55.4 ps
+     - 25.7 to 55.5 ps over the six clock pairs
+     - 15.8 to 40.4 ps
    * - crossings within a lane
      - skew 100 ps
      - 26.7 ps (clk_core to clk_half), 25.0 ps (back)
      - 30.6 and 29.3 ps
    * - crossing registers, top clk_half and each lane's
      - skew 100 ps
-     - 32.3 (lane 6) to 78.1 ps (lane 0)
-     - 15.9 (lane 6) to 44.9 ps (lane 0)
+     - 26.9 (lane 3) to 88.3 ps (lane 0)
+     - 15.4 (lane 5) to 52.3 ps (lane 4)
    * - registers across the hierarchy
      - skew 100 ps
-     - 83.3 ps
-     - 59.3 ps
+     - 99.1 ps
+     - 56.0 ps
 
 The lane registers from the top's port add the latest lane pin of the corner
 to each register's insertion from its own pin, so they are an upper bound.
@@ -546,15 +547,12 @@ pclk is asynchronous to the family, has no insertion budget and is not in the
 clock report. Each lane's crossing-register skew is given in
 *Icterine-SOA synchronous crossings*, section Crossing-register skew.
 
-At SS the top's clk_core registers (insertion and skew), the lane pins and
-the lane registers counted from the port are over their budgets. The top's
-clk_core skew went over 100 ps when the fourth ECO pass clocked
-``u_clkrst/lane_rst_n`` from an earlier point of its delay chain (587.9 ps). The path to a lane pin is the
-core mux and eight buffers, three of them inserted by the tree stage's net
-repair (runs/top_route.rst). Every figure at FF is within its budget except
-the lane pins' plan of 250 ps. The chip sees the block's clock inputs as one
-``clk_core`` pin and should allow for a latest register at 690.8 ps at SS
-inside the top and 713.3 ps inside a lane.
+At SS the top's clk_core registers, the lane pins and the lane registers
+counted from the port are over their budgets; the top's clk_core skew is
+within it. Every figure at FF is within its budget except the lane pins' plan
+of 250 ps. The chip sees the block's clock inputs as one ``clk_core`` pin and
+should allow for a latest register at 689.2 ps at SS inside the top and
+710.7 ps inside a lane.
 
 Power
 -----
@@ -724,42 +722,46 @@ sign-off passes.
      - latest figure and run
      - what it means for the chip
    * - lane
-     - SIGNOFF OPEN at commit c32fc25: every check of the layout and the
-       design passes (setup +7.5 ps, hold +4.1 ps over all corners and modes),
-       and the throughput goal below is the one open item
-       (runs/lane_route.rst). Its latest registers are 318.4 ps (clk_core) and
-       312.7 ps (clk_half) from the lane pin at SS, against the plan's 300 ps.
+     - SIGNOFF OPEN at commit f9e527c on the lane rebuilt from the RTL of
+       e84cf45: every check of the layout and the design passes (setup +7.5
+       ps, hold +4.1 ps over all corners and modes), and the throughput goal
+       below is the one open item (runs/lane_route.rst, section Rebuild on the
+       reset mends). Its latest registers are 318.4 ps (clk_core) and 312.7 ps
+       (clk_half) from the lane pin at SS (clock report, 0ac9f31), against the
+       plan's 300 ps.
      - the lane's views in ``build/handoff/soa_lane`` come from this database,
-       and the routed top of 350f82f is built on it
+       and the top is built on it
    * - top
-     - SIGNOFF OPEN at commit 4039f60 on the route of 3ba71ef finished by the
-       four post-route ECO passes of 7cc5573, 7a5a875, 20afdce and fc29d01:
-       every slack item passes at every corner and mode (setup +0.6 ps at SS,
-       hold +8.2 ps at FF), and DRC, LVS, routing and IR (1.60%) pass
-       (runs/top_route.rst, section Third and fourth passes)
+     - SIGNOFF OPEN at commit c411c1a on the route of the placement of 1fcd5cf
+       finished by the post-route ECO passes through ``eco_wire``: every
+       slack item passes at every corner and mode (setup +23.3 ps at SS, hold
+       +6.5 ps), and clocks, DRC, LVS, routing and IR (1.60%) pass
+       (runs/top_route.rst, section Upper-layer routing of the channel wires)
      - the block meets 1.125 GHz at SS in its own timing, with the lanes'
        views
-   * - top clocks
-     - clk_core port-register skew 58.0 ps at SS against 44.4 ps, from the
-       earlier clock of ``u_clkrst/lane_rst_n`` (the register that drives
-       ``scan_out[17]``); every clock pin meets the 60 ps slew limit at TT
-     - ``scan_out[17]`` switches 82 ps earlier at SS than before the fourth
-       pass, and its port timing still passes
    * - clock insertion
-     - on sign-off's extraction of the top at 4039f60 at SS
-       (``scripts/clock_report.tcl``, runs/top_route.rst) the top's clk_core
-       registers lie at 587.9 to 690.8 ps against 595 ps (skew 102.9 ps
-       against 100 ps), the lane pins at 340.8 to 394.9 ps against 250 ps,
-       and the lane's clk_core registers at 661.2 to 713.3 ps from the port.
-       At FF every figure is within its limit.
+     - on sign-off's extraction of that top at SS (``scripts/clock_report.tcl``)
+       the top's clk_core registers lie at 613.4 to 689.2 ps against 595 ps
+       (skew 75.8 ps, within 100 ps), the lane pins at 337.4 to 392.3 ps
+       against 250 ps, and the lane's clk_core registers at 658.6 to 710.7 ps
+       from the port. At FF every figure is within its limit.
      - the clock table is not yet within its budgets (Clock insertion and
        skew)
    * - top slew
-     - 3 pins over 0.32 ns in every corner, the worst 0.380 ns at
-       ``u_regblock/wire9350/A`` at SS, all at the ends of wires through the
-       channel between lanes 1 and 2 (fourth ECO pass of fc29d01; 30 pins
-       before the third and fourth passes)
-     - APB inputs whose transition inside the block exceeds the kit's limit
+     - 2 pins over 0.32 ns at SS, the worst 0.372 ns at ``wire21404/A`` and
+       0.341 ns at ``u_regblock/wire9152/A``, the far ends of two wires of
+       about 177 um on M7 through the channel between lanes 1 and 2; at TT
+       and FF every pin is within the limit
+     - a hold-cell output and an APB input whose transition inside the block
+       exceeds the kit's limit at SS
+   * - flat timing
+     - setup -3.2 ps at SS across the hierarchy, from ``u_clkrst/lane_rst_n``
+       to ``u_lane0/u_ctrl/rst_n_q``; hold +6.9 ps and skew 99.1 ps at SS,
+       and at FF setup +160.2 ps, hold +2.9 ps and skew 56.0 ps
+       (``make flat-timing`` on sign-off's netlists and extraction)
+     - the release of the lane reset into lane 0 misses setup by 3.2 ps at
+       SS in the flat design, though the top's own timing, which reads the
+       lane's view, passes it
    * - levels
      - the lane's run is SIGNOFF OPEN on its throughput goal, so the top
        cannot pass its levels check
@@ -767,15 +769,18 @@ sign-off passes.
    * - throughput goals
      - ``capture_interval_cycles`` 328.5 against 318.75 and
        ``lane_capture_cycles`` 2,628 against 2,550 core cycles (bench on
-       14ed3aa, runs/throughput.rst); a schedule that meets both (2,536 and
-       317) is held out of the design until its lane closes
+       d691754, runs/throughput.rst); a schedule that meets both (2,536 and
+       317) is not in the design, since its lane did not close
      - the block aligns one capture per 328.5 core cycles, not the 318.75
        scaled from the requirement
 
-On the database of the fourth ECO pass, sign-off's DRC, LVS, IR drop
-(1.60%), routing, crossings and register equivalence pass, and flat timing
-across the hierarchy passes at both corners (setup +0.6 ps, hold +6.9 ps and
-skew 83.3 ps at SS, *Icterine-SOA synchronous crossings*).
+On that top, sign-off's DRC, LVS, IR drop (1.60%), routing, crossings and
+register equivalence pass. Every synchronous crossing class is timed with no
+negative slack in the flat design (*Icterine-SOA synchronous crossings*,
+``make crossing-report``: worst crossing hold +9.4 ps at SS and +2.9 ps at FF,
+each lane's crossing registers within 88.3 ps of the top's clk_half at SS and
+52.3 ps at FF). Flat timing across the hierarchy fails at SS by 3.2 ps on one
+path (Open items).
 
 Hand-off views
 --------------
@@ -783,10 +788,10 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final databases
 (``build/flow/<level>/final.odb`` and ``final.gds``) into
 ``build/handoff/<level>``, for ``soa_lane`` and ``icterine_soa``
-(``flow/handoff.mk``, ``flow/handoff.tcl``). ``make handoff-lane`` has run on
-the lane's final database of commit c32fc25, and the top's views were written
-with the commands of ``make handoff-top`` from the top finished by the fourth
-ECO pass of commit fc29d01. Neither database is signed off. Each corner is written in an
+(``flow/handoff.mk``, ``flow/handoff.tcl``). ``make handoff-lane`` and ``make
+handoff-top`` have run on the final databases of the current RTL: the lane
+rebuilt from the RTL of e84cf45 and the top finished by the ``eco_wire`` pass
+of commit c411c1a. Neither database is signed off. Each corner is written in an
 OpenROAD session of its own, with its log in
 ``build/flow/<level>/handoff_<corner>.log``, because a timing model written
 with several corners loaded takes the slow clock-to-output at every corner.

@@ -10,8 +10,9 @@ block is built in ASAP7 as one hard macro, ``icterine_soa``, of 601.506 by
 574.830 um, which holds eight copies of the hardened lane ``soa_lane`` and 19
 SRAMs and runs on ``clk_core`` at 1.125 GHz.
 
-This release is not signed off. The sign-off runs of both levels end in
-SIGNOFF OPEN (runs/lane_route.rst, runs/top_route.rst). The release runs
+This release is not signed off. The sign-off run of the lane ends in SIGNOFF
+OPEN and that of the top in SIGNOFF OPEN (runs/lane_route.rst,
+runs/top_route.rst). The release runs
 (``signoff run ... --release``) fail at both levels: the lane's on its mutant
 bar and its throughput goal, the top's (commit 9997509) on clocks,
 electrical, levels and its throughput goal, with every other check passing.
@@ -36,7 +37,8 @@ Contents
        levels: GDS, abstract LEF, Verilog netlist, Liberty timing models and
        SPEF at the slow, typical and fast corners, and the ``func`` and
        ``shift`` constraints, written from the final databases of the lane
-       (c32fc25) and the top (350f82f), neither of them signed off
+       (rebuilt from the RTL of e84cf45) and the top (the chain of c411c1a),
+       neither of them signed off
    * - documents
      - *Icterine-SOA specification*, *Icterine-SOA interface*, *Icterine-SOA
        numerics*, the crossing method (``doc/crossings.rst``), the design
@@ -63,39 +65,35 @@ section Targets). All twelve top testbench runs pass (runs/mutants.rst,
 section Stage 2 and window saturation), and both levels pass the coverage bar
 of 90% of lines and branches (runs/coverage.rst).
 
-The lane's physical checks pass: its sign-off run on commit c32fc25 ends in
+The lane's physical checks pass: its sign-off run on commit f9e527c ends in
 SIGNOFF OPEN, with every check of the layout and the design passing and its
-throughput goal the one open item. The top was routed on that lane with the
-flow of commit 350f82f, and its sign-off run passes every check of the layout.
-The open items, each with its latest figure and run,
-are listed in *Icterine-SOA integration notes*, section Open items. In
-summary:
+throughput goal the one open item. The top was routed on that lane and
+finished by the post-route ECO passes through ``eco_wire`` (commit c411c1a).
+The open items, each with its latest figure and run, are listed in
+*Icterine-SOA integration notes*, section Open items. In summary:
 
 - lane: SIGNOFF OPEN on its throughput goal (setup +7.5 ps and hold +4.1 ps
   over all corners and modes, runs/lane_route.rst). Its latest registers are
   318.4 ps (clk_core) and 312.7 ps (clk_half) from its clock pin at SS,
   against the plan's 300 ps.
-- top: SIGNOFF OPEN on the route finished by the four post-route ECO passes
-  (commits 7cc5573, 7a5a875, 20afdce and fc29d01; full run at 4039f60,
-  runs/top_route.rst). Every slack item passes at every corner and mode
-  (setup +0.6 ps at SS, hold +8.2 ps at FF), and DRC, LVS, routing and IR
-  drop (1.60%) pass. Three pins exceed the slew limit (0.380 ns worst) and
-  the clk_core port-register skew is 58.0 ps against 44.4 ps.
+- top: SIGNOFF OPEN (runs/top_route.rst, section Upper-layer routing of the
+  channel wires). Every slack item passes at every corner and mode (setup
+  +23.3 ps at SS, hold +6.5 ps), and clocks, DRC, LVS, routing and IR drop
+  (1.60%) pass. Two pins exceed the slew limit at SS (0.372 ns worst).
 - clocks: on sign-off's extraction of that top the top's clk_core registers
-  lie at 587.9 to 690.8 ps at SS, against 595 ps, with a skew of 102.9 ps
-  against 100 ps, and the lane pins at 340.8 to 394.9 ps against 250 ps. At
-  FF every figure is within its budget but the lane pins' plan
-  (*Icterine-SOA integration notes*, section Clock insertion and skew).
-- flat timing across the hierarchy on that top and the lane of c32fc25
-  passes at both corners: setup +0.6 ps at SS and +234.5 ps at FF, hold
-  +6.9 ps and +4.1 ps, skew 83.3 and 59.3 ps.
+  lie at 613.4 to 689.2 ps at SS, against 595 ps, with a skew of 75.8 ps,
+  and the lane pins at 337.4 to 392.3 ps against 250 ps. At FF every figure
+  is within its budget.
+- flat timing across the hierarchy on that top and lane fails at SS by
+  3.2 ps of setup on the lane reset's path into lane 0 (hold +6.9 ps, skew
+  99.1 ps) and passes at FF (setup +160.2 ps, hold +2.9 ps, skew 56.0 ps).
 - crossings: every synchronous crossing class is timed, none is cut by an
-  exception and none has negative slack, each lane's crossing registers are
-  within 78.1 ps of the top's clk_half at SS and 44.9 ps at FF, and every
-  ``div_start`` stage meets setup and hold (*Icterine-SOA synchronous
-  crossings*).
+  exception and none has negative slack (worst hold +9.4 ps at SS and +2.9 ps
+  at FF), each lane's crossing registers are within 88.3 ps of the top's
+  clk_half at SS and 52.3 ps at FF, and every ``div_start`` stage meets setup
+  and hold (*Icterine-SOA synchronous crossings*).
 - throughput: one capture per 328.5 core cycles against 318.75, and 2,628 core
-  cycles a lane against 2,550 (bench on 14ed3aa, runs/throughput.rst).
+  cycles a lane against 2,550 (bench on d691754, runs/throughput.rst).
 - mutants: ``signoff run --release`` on the lane (commit 44b051b) fails its
   mutant bar with 25 of 30 caught (83.3% against 85%) by the lane's own bench,
   and its throughput goal (runs/lane_route.rst, section Release bars). The
@@ -120,6 +118,7 @@ Known limitations
   that samples ``div_start`` (integration notes, section Divider start).
 - A packet cut by ``rst_n`` ends without ``tlast``, and the receiver must drop
   it.
-- The routed top of 350f82f draws 563.2 mW at TT in its sign-off run.
+- The routed top draws 562.9 mW at TT in its sign-off run, each lane counted
+  with the 54.66 mW of its own run.
 
 Commit: (set at tagging)

@@ -49,6 +49,9 @@ top, e02a6fb        grt_hold        +21.0     0          +3.6        0
 top, 1fef32a        route           -9.8      -0.01                  0          0
 top, 83c7dc9        ECO slew        +23.3     0          +7.5                   0
 top, 117ab80        signoff         +23.3     0          +6.5        0          0 (0)    15,550
+lane, f9e527c       signoff         +7.5      0          +4.1        0          0        15,117
+top, c411c1a        ECO wire        +23.3     0          +7.5                   0
+top, c411c1a        signoff         +23.3     0          +6.5        0          0 (0)    15,550
 =================== =============== ========= ========== =========== ========== ======== ==========
 
 For the placed rows, WNS is the worst setup slack of any clock at SS and hold the worst at FF, both at
@@ -126,3 +129,9 @@ repair and global route, the two-stage detailed route and the post-route ECO pas
 global routes for grt_hold, with hold at FF in functional mode; on sign-off's extraction at SS for the
 route and for the ECO, whose hold column is functional hold at FF. The row of 117ab80 is the full
 sign-off run of that final database.
+
+The lane row of f9e527c is the lane's sign-off run on the lane's GDS of that build, with the figures of
+0ac9f31. The top rows of c411c1a are the last ECO pass, ``eco_wire``, on the database after ``eco_slew``
+(top_route.rst, section Upper-layer routing of the channel wires), with the flow's timing on sign-off's
+extraction (setup at SS, functional hold at FF), and the full sign-off run of the final database, whose
+hold is the worst over modes and corners (shift mode at FF).

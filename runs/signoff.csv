@@ -8,14 +8,14 @@ icterine_soa,core_area_um2,340701
 icterine_soa,die_area_um2,345764
 icterine_soa,excepted_endpoints,402
 icterine_soa,exceptions,14
-icterine_soa,hold_slack_ns,0.006541
+icterine_soa,hold_slack_ns,0.00654
 icterine_soa,max_delays_ns,14.4445
 icterine_soa,period_ns,0.8889
-icterine_soa,power_mw,125.609
+icterine_soa,power_mw,562.898
 icterine_soa,setup_slack_ns,0.023296
 icterine_soa,synth_cells,87745
 icterine_soa,timed_endpoints,53389
-icterine_soa,wire_length_um,2.13535e+06
+icterine_soa,wire_length_um,2.13536e+06
 soa_lane,bench_capture_interval_cycles,328.5
 soa_lane,bench_delay_error_msamples,13
 soa_lane,bench_gain_error_mdb,20
