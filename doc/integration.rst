@@ -625,6 +625,11 @@ for the 19 (``macro_mw`` of ``signoff/icterine_soa.toml``).
      -
      - 1.60% (11.2 mV), worst of both nets
      - 2.5%
+   * - sign-off of the top finished by ``eco_wire`` (chain of c411c1a,
+       runs/top_route.rst)
+     - 1.37% (9.6 mV at ``u_lane7``)
+     - 1.60% (11.2 mV at ``u_lane3``)
+     - 2.5%
    * - sign-off of the routed lane (commit 5d48d4e's flow, runs/signoff.rst)
      - 0.39% (2.7 mV)
      -
@@ -644,7 +649,9 @@ takes the activity of the testbench's sustained workload on the routed
 netlist. It divides into the eight lanes at 54.6 mW each (437 mW), the SRAMs
 (44.8 mW) and the top's own cells (about 72 mW), as derived in *Icterine-SOA
 specification*, section Grid derivation. The routed top of commit 350f82f drew 563.2 mW in its sign-off run, 529.6 mW
-of it in the lanes and SRAMs (runs/top_route.rst).
+of it in the lanes and SRAMs (runs/top_route.rst), and the top finished by
+``eco_wire`` (chain of c411c1a) 562.9 mW, 529.9 mW of it in the lanes and
+SRAMs.
 
 Scan
 ----
